@@ -1,0 +1,33 @@
+include = "signoff/bsd_engine.limits.toml"
+design = "designs/bsd_engine.json"
+
+[files]
+synth = "build/engine/synth/bsd_engine.v"
+odb = "build/engine/final/bsd_engine.odb"
+gds = "build/engine/final/bsd_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsd_engine.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsd_engine.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
