@@ -1085,25 +1085,39 @@ module bsd_cluster_tb;
     seg_xfer_pending = 1'b0;
   endfunction
 
+  // Register side of power_on, in a process of its own
+  bit reg_power_on_request = 1'b0;
+  bit reg_power_on_done = 1'b0;
+  int reg_power_on_cycles = 0;
+  bit reg_power_on_access = 1'b0;
+
+  initial begin
+    forever begin
+      wait (reg_power_on_request);
+      hold_reg_reset(reg_power_on_cycles);
+      reg_rst_n = 1'b1;
+      reg_reset_active = 1'b0;
+      if (reg_power_on_access) begin
+        reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
+        reg_expect(ADDR_OT_THRESH, 32'h0000_0FFF, "OT_THRESH after reg_rst_n");
+      end
+      reg_power_on_done = 1'b1;
+      wait (!reg_power_on_request);
+      reg_power_on_done = 1'b0;
+    end
+  end
+
   task automatic power_on(input int core_cycles, input int reg_cycles, input bit first_access);
-    fork
-      begin
-        hold_core_reset(core_cycles);
-        rst_n = 1'b1;
-        core_reset_active = 1'b0;
-        flags_check_armed = 1'b1;
-        flags_wait = 0;
-      end
-      begin
-        hold_reg_reset(reg_cycles);
-        reg_rst_n = 1'b1;
-        reg_reset_active = 1'b0;
-        if (first_access) begin
-          reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
-          reg_expect(ADDR_OT_THRESH, 32'h0000_0FFF, "OT_THRESH after reg_rst_n");
-        end
-      end
-    join
+    reg_power_on_cycles = reg_cycles;
+    reg_power_on_access = first_access;
+    reg_power_on_request = 1'b1;
+    hold_core_reset(core_cycles);
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    flags_check_armed = 1'b1;
+    flags_wait = 0;
+    wait (reg_power_on_done);
+    reg_power_on_request = 1'b0;
     $display("t=%0t power-on resets released", $time);
   endtask
 
@@ -1488,8 +1502,12 @@ module bsd_cluster_tb;
     // Both resets together in mid-traffic
     wait (chunks_ended >= 2);
     fork
-      core_reset(CORE_RESET_CYCLES);
-      reg_reset(REG_RESET_CYCLES);
+      begin
+        core_reset(CORE_RESET_CYCLES);
+      end
+      begin
+        reg_reset(REG_RESET_CYCLES);
+      end
     join
     reg_expect(ADDR_ID, ID_VALUE, "ID after both resets");
     reg_expect(ADDR_OT_THRESH, 32'h0000_0FFF, "OT_THRESH after both resets");
