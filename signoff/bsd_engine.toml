@@ -31,3 +31,21 @@ model = ["sim/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
+
+# Engine port budgets, derived from the cluster in the specification: 60% of the period outside the engine
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
