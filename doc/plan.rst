@@ -1,0 +1,1040 @@
+==================================
+Macroom-BSD cluster specification
+==================================
+
+Macroom-BSD is the block-sort decoder cluster of the storage decompression chip. It takes the header and body
+segments of Burrows-Wheeler chunks for 16 streams, undoes the Huffman, zero-run and move-to-front stages of each
+chunk, and writes the decoded bytes of every chunk with a CRC-32C to that stream's BWT buffer. The inverse
+transform, the origin pointer and the format's own block CRC are handled downstream. A chunk decodes to at most
+65,536 bytes. The cluster is built in ASAP7 for 900 MHz at the SS corner (0.63 V, 100 C).
+
+The ports, the chunk format, the register map and every outcome that you can observe from outside are defined in
+the Macroom-BSD interface specification. This document describes how the cluster produces them and derives its
+sizes, budgets and margins.
+
+Levels and instances
+====================
+
+The cluster has two levels. The engine is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Level
+     - Module
+     - Instances
+     - Contains
+   * - Cluster (top)
+     - ``bsd_cluster``
+     - one
+     - the spine units, four engines, the thermal sensor and the header staging SRAM
+   * - Engine (partition)
+     - ``bsd_engine``
+     - ``u_engine0`` to ``u_engine3``
+     - the decode pipeline, four slot contexts and six SRAMs
+
+The spine holds ``u_dispatch`` (segment input), ``u_tables`` (table builder), ``u_combine`` (output combiner),
+``u_regs`` (register block), ``u_sensor_if`` (sensor interface) and the sensor macro ``u_sensor``. Stream *s*
+(0 to 15) belongs to engine *s*\ [3:2], slot *s*\ [1:0], for its whole life. An engine therefore holds four
+resident streams and decodes one of them at a time.
+
+Data flow
+=========
+
+Segment input and dispatcher
+----------------------------
+
+The front-end parser sends each chunk as one header segment followed by one or more body segments on the
+``seg_`` interface, 16 bytes a beat. ``u_dispatch`` registers every input and puts accepted beats into a
+4-beat input queue. The head of the queue goes either to the header register, which offers it to ``u_tables``
+until ``hdr_ready``, or to a one-beat register for the engine of the beat's stream. That register sends the beat
+as two 64-bit words on the engine's ``bs_`` port. On the beat that ends a chunk (``seg_end``) only the words that
+hold valid bytes are sent, and the last of them carries the end mark (``bs_end``) with its valid byte count
+(``bs_bytes``, 1 to 8). The head stalls only when its own destination is full. Body beats flow at up to one
+beat every two cycles for each engine.
+
+``seg_ready`` is a flop. An accepted beat reaches the queue two edges later, so ``seg_ready`` is high only while
+the queue can take every beat that may still arrive, which makes the queue the skid buffer.
+
+Each slot owns a 32-word region of its engine's bitstream FIFO, and the engine returns a ``bs_credit`` pulse for
+every word that it frees. ``seg_space[s]`` is high while the region of stream *s* has at least 16 free words,
+counting the words accepted but not yet sent. It is computed from the registered input stage and falls two
+cycles after the beat that crosses the threshold. A body segment is at most 4 beats (8 words), and a segment
+that starts while the flag is still high finds at least 14 free words. A body beat therefore never waits for
+FIFO space once its segment has started, and the dispatcher does not check credits when it sends.
+
+``seg_hdr_space[s]`` is high when slot *s* is idle (``sts_busy`` low), ``u_tables`` holds no header for stream
+*s* (``hdr_busy[s]`` low), the staging ring is empty and the dispatcher holds no header beat. It falls two
+cycles after a header beat is accepted. A header for another stream can therefore start while the flag is
+still high, and ``u_tables`` queues it. Two headers of one stream are always separated by at least one body
+beat, and they never meet.
+
+Table builder
+-------------
+
+``u_tables`` writes each header beat into the staging SRAM ``u_staging`` (256 words of 32 bits, used as a 1 KiB
+ring) and reads it back as one bit stream. The SRAM has one port. A read takes the port whenever the 3-word
+prefetch queue has room, and a write takes it otherwise. At most one header beat enters every 5 cycles. A
+word is freed as soon as it is read. A header larger than the ring holds ``seg_ready`` low while the decoder
+catches up, but it never deadlocks. A 4-entry descriptor queue keeps the stream and end of each header in the
+ring, and up to four headers can wait behind each other. They are decoded in the order they arrived.
+
+The decoder presents a 30-bit view of the bit stream and consumes a whole field each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Field
+     - Cycles
+   * - ``inuse16`` and each used 16-bit map group
+     - 1 + up to 16
+   * - ``nGroups`` and ``nSelectors``
+     - 2
+   * - one selector (unary prefix of up to 6 bits, then the move-to-front list of table numbers)
+     - 1
+   * - start value of a table
+     - 1
+   * - one code length of up to 14 delta steps
+     - 1, and one more for each further 15 steps
+
+Every legal check of the chunk format is made as the fields go by, and a field that needs bits past the last
+valid byte of the segment fails the header. After the last length of a table two passes run together. The
+limits pass takes one length *L* a cycle and accumulates the sum of 2^-length in units of 2^-20, which is
+``limit[L]``, while ``idx0[L]`` is the running count of symbols. The code is over-full when the sum at *L* = 20
+is above 2^20. The symbol-order pass takes, for each *L*, the symbols of that length lowest first, one a cycle,
+and packs 14 to a word. Both passes take at most 20 + ``nsym`` cycles, and the next table starts after them,
+because the length store is not double-buffered. The list builder scans the symbol map alongside the selectors
+and produces the initial move-to-front list, the used bytes in increasing order.
+
+Every result is written into the target slot over that engine's ``tbl_`` port while the header is still being
+decoded. Nothing reads the region being written, because ``seg_hdr_space`` guaranteed that the slot is idle.
+Every write address is formed inside the slot's own region. One entry goes out a cycle, only while the engine
+holds a credit (8 at reset). The 16 LIST half-words go first in address order, then the SELECTORS words as each
+fills, then for each table its 10 LIMITS words and its symbol-order words while its passes run. When several
+entries are ready, the order is LIST, SELECTORS, LIMITS, SYMORDER. Padding bits of partial words are 0.
+
+.. list-table:: Table writes of one header
+   :header-rows: 1
+   :widths: 20 10 16 54
+
+   * - Target
+     - Code
+     - Entries
+     - Content
+   * - SYMORDER
+     - 0
+     - up to 114
+     - 19 words a table, 14 nine-bit symbols a word
+   * - LIMITS
+     - 1
+     - up to 60
+     - 20 pairs ``{idx0, limit}`` a table, two a word
+   * - SELECTORS
+     - 2
+     - up to 63
+     - 21 three-bit selectors a word
+   * - LIST
+     - 3
+     - 16
+     - 128-bit half-words of the saved list; entries at and above ``nInUse`` are zero
+   * - START
+     - 4
+     - 1
+     - ``nSelectors``, ``nInUse`` and the drop bit
+
+START is sent only after every other entry of the header has gone out and the whole header has passed every
+check. A header that fails a check is still read out of the ring to its last byte and discarded, and its START
+has the drop bit set with ``nSelectors`` and ``nInUse`` zero (data 0x100000). The engine then drains the chunk's
+body and ends the chunk with error 7 (BAD_HEADER). Entries already sent for a rejected header stay inside the
+slot's region and are never used. Bytes after the last table's padding in a legal header are also discarded.
+
+``hdr_busy[s]`` rises in the cycle after the first beat of a header for stream *s* is accepted. It falls when
+START has been sent, every credit of that engine has come back and 4 more cycles have passed. The engine raises
+``sts_busy`` for the slot no later than the cycle in which it returns the credit of START, so
+``seg_hdr_space[s]`` cannot rise between the two.
+
+Table builder cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A maximal header (6 tables of 258 symbols and 1,311 selectors) must be turned into tables in at most 6,000
+cycles from its first accepted beat to START.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Cycles
+     - Running total
+   * - symbol map, ``nGroups``, ``nSelectors``
+     - 19
+     - 19
+   * - 1,311 selectors
+     - 1,311
+     - 1,330
+   * - lengths, 6 x (1 + 258)
+     - 1,554
+     - 2,884
+   * - limits and symbol-order passes, 6 x (20 + 258)
+     - 1,668
+     - 4,552
+   * - ring start-up, START and output arbitration
+     - about 20
+     - **about 4,570**
+
+A length that moves by 15 or more from the one before costs one more cycle. Only codes of length 5 or less can be
+that far from a neighbour, and the over-full check allows at most 32 of them in a table, so the worst legal
+header adds about 64 cycles a table and needs about 4,950 cycles. The ring never limits the rate. Even the
+longest lengths use 29 bits of the 30-bit view, and a read has priority on the port.
+
+The remaining 1,050 cycles (17.5%) are the margin for ``tbl_`` credits. The bound holds while the engine returns
+credits within a few cycles, which it does because its table writes wait only behind decode reads of the
+limits and selector SRAMs and behind a switch on the saved-list SRAM.
+
+Engine
+======
+
+The engine runs one of its four slots at a time through its decode pipeline. The Huffman step and the
+move-to-front update are each a closed one-cycle loop, and the engine decodes one symbol a cycle while the
+active slot has data. Every engine input, ``rst_n`` included, is registered once on entry, and every output
+leaves from a flop.
+
+.. list-table:: Decode pipeline, for a code stepped in E2 at cycle *t*
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - Stage
+     - Cycle
+     - Work
+     - Notes
+   * - E1
+     -
+     - FIFO read and window refill
+     - keeps a 104-bit window and a 64-bit prefetch word for the active slot
+   * - E2
+     - *t*
+     - Huffman step
+     - compares the top 20 bits of the window with the 20 limits of the current table, selects the length and
+       advances the window, all in one cycle
+   * - E3
+     - *t* + 1
+     - symbol index
+     - ``idx0[L] + ((window - limit[L-1]) >> (20 - L))`` and the symbol-order address
+   * - E4
+     - *t* + 2
+     - symbol-order read
+     - one read of ``u_symorder0`` or ``u_symorder1``
+   * - E5a
+     - *t* + 3
+     - symbol select
+     - captures the SRAM word and selects one of its 14 symbols
+   * - E5b
+     - *t* + 4
+     - runs, end of block, errors
+     - accumulates RUNA and RUNB, detects EOB and the errors found after E2, drives ``sts_symbol``
+   * - E6
+     - *t* + 5
+     - move-to-front update
+     - reads entry *i*, shifts entries 0 to *i* - 1 down by one, writes entry 0, then writes the queue
+   * - E7
+     - *t* + 7
+     - run expansion and packing
+     - up to 8 bytes a cycle; the earliest ``out_`` beat leaves at *t* + 8
+
+Bit window
+----------
+
+FIFO words are stored with the first bitstream bit at bit 63, and the bytes past ``bs_bytes`` of an end word
+are written as zero. For each slot the engine keeps its FIFO write pointer, the word that holds the next
+undecoded bit, and the end mark with its byte count. E1 issues a FIFO read whenever no read is in flight and
+the prefetch word is empty or being merged, and it captures the read data in the next cycle as the register
+file requires. The prefetch word is merged into the window whenever the window holds 40 bits or fewer. Bits past
+the window's count are always zero. Near the end mark the compare sees the zero-filled window. A FIFO word is
+freed with a ``bs_credit`` pulse when the bit offset passes its end, at most one word a slot a cycle.
+
+Huffman step
+------------
+
+Each table is held as 20 pairs, one per code length *L*. ``limit[L]`` is the first code after every code of
+length *L* or less, shifted left to 20 bits (21 bits wide, because a complete code gives ``limit[20] = 2^20``).
+``idx0[L]`` is the position in the table's symbol order of its first symbol of length *L*. E2 picks the least
+*L* with ``window < limit[L]``, and E3 forms the symbol's position with ``limit[0] = 0``. A window at or above
+``limit[20]`` matches no code, which can only happen for an incomplete code. The window advances by a one-hot
+select among its 21 fixed shifts, which keeps the loop to one compare and one select.
+
+E2 steps when all of the following hold.
+
+* The selected length fits in the valid bits before the slot's end mark.
+* The list restore of a switch is far enough along.
+* The output queue has room: queue entries and tokens in E3 to E6, taken from a flop of the cycle before, are
+  at most 14, so no E6 write is ever refused by the 16-entry queue.
+* No symbol-order table write or slot termination is waiting.
+* The current limit bank is loaded and, at the last symbol of a group, the next group's table is known.
+
+The limit registers are two banks. The next group's table is fetched from ``u_selectors`` and ``u_limits``
+during the current group. A change of table at a 50-symbol boundary therefore costs no cycle. E2 may run up to four
+codes past an EOB. E5b removes those tokens when it sees the chunk end.
+
+Runs, the move-to-front list and output
+---------------------------------------
+
+E5b accumulates RUNA and RUNB in bijective base 2 and closes the run at the first symbol that is not a run
+symbol. It also counts the chunk's bytes, which is where OVERSIZE is found. A symbol *v* from 2 to ``nInUse`` is
+the move-to-front index *v* - 1, which E6 turns into a byte and moves to the front of the 256-entry list. With a
+legal header *v* - 1 is always below ``nInUse``, and the engine has no check for a list index out of range.
+
+E6 writes each literal, each closed run and each chunk end into a 16-entry queue. The decoder can therefore run ahead
+while E7 expands a long run at 8 bytes a cycle. E7 packs bytes into ``out_`` beats of up to 8 bytes. A beat
+leaves when it holds 8 bytes, at the chunk end, or when the next queue entry belongs to another slot. Beats go
+out only against credits from the combiner (8 at reset), and without a credit E7 stalls as a whole. An output
+stall only holds the pipeline.
+
+Memories and their ports
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Instance
+     - Wrapper
+     - Layout
+   * - ``u_symorder0``
+     - ``bsd_ram_256x128``
+     - slot 0 at word 0, slot 2 at word 128; table *t* at word 19\ *t*
+   * - ``u_symorder1``
+     - ``bsd_ram_256x128``
+     - slot 1 at word 0, slot 3 at word 128
+   * - ``u_limits``
+     - ``bsd_ram_256x64``
+     - slot *s* at word 64\ *s*; pair 20\ *t* + *L* - 1 at word (pair / 2)
+   * - ``u_selectors``
+     - ``bsd_ram_256x64``
+     - slot *s* at word 64\ *s*; selector *i* at word *i* / 21
+   * - ``u_lists``
+     - ``bsd_ram_64x256``
+     - slot *s* at word 8\ *s*; entry *k* in byte *k* mod 32 of word *k* / 32
+   * - ``u_fifo``
+     - ``bsd_rf_128x64``
+     - slot *s* at words 32\ *s* to 32\ *s* + 31
+
+Each memory has one port, except the FIFO register file, which has a write port for ``bs_`` and a read port for
+E1. Requests that meet on one memory are ordered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Memory
+     - Order
+   * - ``u_lists``
+     - restore reads, then shadow write-backs, then table writes; a table write also waits while any shadow
+       holds a list not yet written back
+   * - ``u_limits``, ``u_selectors``
+     - fetch reads, then table writes in the other cycles
+   * - ``u_symorder0``, ``u_symorder1``
+     - the E4 read wins; a waiting table write stops E2 for one cycle, which frees E4 two cycles later
+
+Slots 0 and 2 share one symbol-order SRAM and slots 1 and 3 the other. The slot that follows in round-robin
+order therefore never reads the SRAM that is being rewritten for the slot that has just finished.
+
+Table receive buffer and slot state
+-----------------------------------
+
+The ``tbl_`` receive buffer holds 8 entries and returns one ``tbl_credit`` for each entry that leaves it.
+Entries are written in order. Two LIST half-words are paired in one holding register into a 256-bit write, so
+``u_tables`` sends the halves of one word back to back, the even address first. START is processed only after
+every earlier entry has been written into its SRAM.
+
+``sts_busy[s]`` is a flop. It rises in the cycle in which the credit for the slot's START leaves the engine,
+which is no later than ``u_tables`` needs to hold ``seg_hdr_space`` low. It falls one cycle after all of the
+following: the chunk has ended, its final beat (``out_last``) has been registered on the ``out_`` port, and
+its end word has been freed.
+
+A START with the drop bit, and an ABORT of a busy slot that is not decoding, end the chunk without decoding.
+The engine writes a final entry with no bytes into the queue between two E6 writes, while E2 pauses, and the
+slot then drains its body. Draining frees every word up to and including the end word as it arrives.
+
+Stream scheduling and switching
+===============================
+
+The engine stays on the active slot until its chunk ends or it starves. A slot starves when it cannot step for
+lack of bits, its end word is not yet merged, and nothing is in the prefetch word, in flight or left in its
+FIFO region. The engine then switches to another eligible slot, in round-robin order after the last owner. A
+slot is eligible when it has seen START, its chunk has not ended, no termination or abort is pending, and it
+holds either its end mark or at least 160 bits (buffered words times 64 less the bits already decoded from the
+first of them). Because of the 160-bit rule every stream runs at least eight codes unless its chunk ends. A
+starved owner with no eligible slot keeps the engine.
+
+The starved flag is a flop, and the switch command is another. The command comes 2 cycles after the first
+cycle in which the old stream could not step. The switch time is counted from the command to the first Huffman
+step of the new stream.
+
+.. list-table:: Switch sequence, cycle 0 is the switch command
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Lists and move-to-front
+     - Context, limits and window
+   * - 0
+     - restore waits for the old tokens to leave E3 to E5b
+     - old E2 context saved, new context loaded, limits word 0 read
+   * - 1 to 9
+     -
+     - limits words 1 to 9 read, each captured into the bank one cycle later; FIFO reads of the new slot, and
+       the bits already decoded are skipped, up to 20 a cycle
+   * - *c*
+     - restore starts: the active list is copied into the shadow (the last old E6 update is at *c* - 1 or
+       earlier) and word 0 is read
+     -
+   * - *c* + 1 to *c* + 8
+     - words 1 to 7 read and words 0 to 7 written into the active list
+     - E2 may step from *c* + 4; the first new token reaches E6 at *c* + 9
+   * - 11
+     -
+     - limit bank complete, first Huffman step of the new stream
+   * - after the restore
+     - shadow written back, 8 writes, before any table write to ``u_lists``
+     -
+
+The old stream's last code was stepped at cycle -3 at the latest, so its token leaves E5b by cycle 1 and the
+restore starts by cycle 2, which would let E2 step from cycle 6. The limit reads therefore bound the switch at
+11 cycles. A symbol-order table write or a slot termination in that cycle adds one. Every switch takes at
+most 12 cycles. A switch at a chunk end keeps no list. After an EOB, the next stream's first step comes 18 cycles
+after the EOB code's step: 4 cycles to reach E5b, one each for the end flop, the owner release and the switch
+command, and 11 for the switch.
+
+With one shadow, the restore also waits until the shadow is free. The previous switch's write-back ends about
+19 cycles after its command, while the 160-bit rule keeps the next command at least 21 cycles after it (11 to
+the first step, 8 codes and 2 to detect starving). A restore therefore does not wait for the shadow.
+
+If a restore reads a slot whose list is still in a shadow that has not been written back, it reads that shadow
+instead of the SRAM. This happens when the engine returns to a slot right after a short run of another slot.
+The number of shadow lists is the parameter ``MTF_SHADOWS`` (1 or 2, default 1). With two shadows a second
+switch never waits for a write-back. The throughput figures assume one.
+
+Output combiner and CRC-32C
+===========================
+
+``u_combine`` receives each engine's ``out_`` beats into an 8-entry buffer and returns ``out_credit`` for each
+beat that leaves it. A packer per engine collects bytes into 32-byte beats with strobes. The combiner keeps a
+byte offset and a CRC-32C state for each of the 16 streams. A partial beat is flushed when the engine's slot
+changes or the chunk ends, and the next beat for that stream continues at the same offset with only the new
+lanes. The final beat of a chunk carries ``wr_last``, the CRC and the error flag. The four packers are served
+round-robin onto the ``wr_`` port, whose outputs are registers.
+
+Each engine can deliver 8 bytes a cycle, so each packer updates its stream's CRC by up to 8 bytes in the cycle
+in which it takes a beat. The CRC register is folded into the first four message bytes, and the valid bytes are
+moved to the end of an 8-byte vector, because leading zero bytes leave a zero register unchanged. One fixed
+64-to-32 XOR matrix then serves every byte count from 1 to 8, and when fewer than 4 bytes arrive the register
+bytes that no message byte consumed are carried over. The update is one cycle deep, with no pipeline.
+
+The ``wr_`` outputs form a 2-entry output queue. ``wr_ready`` is the one top-level input that is used before a
+register, because it selects the hold or load of the ``wr_`` flops in the cycle of the transfer. Everything
+upstream uses the registered queue count. The combiner reports each final beat (stream, error flag and cause) to ``u_regs``
+one cycle after it is accepted, for the counters and the error registers. A beat from an engine's ``out_`` flops
+reaches ``wr_valid`` after three edges at the least. A partial beat is written only when the engine's next beat
+is for another slot or the chunk ends, and otherwise waits for more bytes.
+
+Register block
+==============
+
+``u_regs`` serves the register port on ``reg_clk`` with a four-phase handshake. The ID, STATUS, sensor and
+alarm registers live in the register domain. The error registers, counters, ABORT and SLOT_BUSY live in the
+core domain and are reached through a four-phase level handshake with held data: the register side raises a
+request with the address, direction and data held, the core side synchronizes it, performs the access and
+raises an acknowledge with the read data held, and the register side synchronizes the acknowledge and both
+sides return to zero. Each side sends a synchronized in-reset flag to the other.
+
+A side that sees the other in reset ends a waiting access with the error response and starts nothing new until
+the flag falls and both handshake lines are back at zero. An access therefore can neither be replayed nor
+answered twice after a reset of one side. The core side counts symbols from the engines' ``sts_symbol``
+pulses and chunk ends from the combiner, drives the ``ctl_abort`` pulses and reads ``sts_busy`` for SLOT_BUSY.
+
+.. list-table:: Register side sequence
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Action
+   * - IDLE
+     - waits for a rising ``reg_req``; a register-domain access answers at once and goes to DONE, a core access
+       goes to CORE_WAIT
+   * - CORE_WAIT
+     - waits until its synchronizers have settled and the core's acknowledge is low, then raises the request;
+       if the core is seen in reset for five cycles it answers with the error response
+   * - CORE_BUSY
+     - waits for the synchronized acknowledge and answers with the core's data; if the core is seen in reset
+       it drops the request and answers with the error response
+   * - DONE
+     - holds ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls
+
+The flag that arms a new access on a rising ``reg_req`` has no reset. A request held high across a register
+reset is therefore not served a second time, while one raised during the reset is served once the reset ends.
+The four-cycle grace in CORE_WAIT lets an access that starts right after ``rst_n`` rises wait for the core's
+flag to cross instead of failing.
+
+On the core side the request passes a two-flop synchronizer that is reset with the core, and an access is
+served once per rising request while the register side is not seen in reset. The read data is held in a
+register without reset, so that a reset after the acknowledge cannot change the data that the register side is
+about to capture. A chunk error that sets an ERR_STATUS bit in the cycle in which a write clears it wins, and
+the alarm likewise wins over a clear of OT_STATUS.
+
+Thermal sensor and alarm
+========================
+
+``thermal_sensor`` is a 22 x 18 um black box with its pins on the north edge: ``CLK``, ``EN``, ``TRIM[3:0]``
+and ``CODE[11:0]``. It is powered from its own 0.70 V supply ``VDD_SNS`` and draws 0.4 mA. ``CODE`` is valid
+2.0 to 6.0 ns after ``CLK`` rises, and ``EN`` and ``TRIM`` need 1.5 ns setup and 0.8 ns hold.
+
+``u_sensor_if`` divides ``clk`` by 18 to make ``sns_clk`` (19.998 ns, 50% duty). ``EN`` and ``TRIM`` are
+launched on the falling edge of ``sns_clk`` and ``CODE`` is captured on the rising edge. The margins follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Check
+     - Window
+     - Margin before wires
+   * - ``EN``, ``TRIM`` setup
+     - half period 9.999 ns against 1.5 ns
+     - 8.5 ns
+   * - ``EN``, ``TRIM`` hold
+     - launched 9.999 ns after the edge that holds them, against 0.8 ns
+     - 9.2 ns
+   * - ``CODE`` setup
+     - 19.998 ns period against 6.0 ns valid
+     - 14.0 ns
+   * - ``CODE`` hold
+     - earliest change 2.0 ns after the capturing edge
+     - 2.0 ns
+
+The launch on the falling edge is what makes the 0.8 ns hold need no delay cells. A code is captured only when
+the conversion that produced it was enabled, which the interface tracks by sampling its own ``EN`` output at
+each rising edge. One ``sns_clk`` cycle after a capture, the alarm flop compares the code with the threshold in
+force in the sensor domain (alarm when the code is above it). The alarm level passes a two-flop synchronizer
+into ``reg_clk`` and is registered once more as ``ot_alarm``.
+
+SNS_CTRL and OT_THRESH cross from ``reg_clk`` to ``sns_clk`` together as one 17-bit word through a four-phase
+handshake with held data. The register side starts a transfer whenever the registers differ from the word last
+sent, and again after either reset, because the sensor domain resets to its own copy of the reset values. Each
+captured code and its valid bit cross back to ``reg_clk`` the same way into TEMP. No multi-bit value passes
+through a plain two-flop synchronizer.
+
+The clock domain marks the sensor domain up 72 ``clk`` cycles after the core reset ends, after the last
+sensor-domain edge that sees the reset, and that flag is synchronized to ``reg_clk``. While it is low the register side
+sends nothing, clears TEMP's valid bit and holds ``ot_alarm`` at 0.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 14 38
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port, south edge
+     - 1.111 ns
+     - the spine and all four engines
+   * - ``sns_clk``
+     - generated in ``u_sensor_if``, ``clk`` / 18, at the output of ``u_sns_mux``
+     - 19.998 ns
+     - sensor pins, code capture, alarm compare
+   * - ``reg_clk``
+     - port, west edge
+     - 10 ns
+     - register port, reg-domain registers, ``ot_alarm``
+
+``reg_clk`` is asynchronous to ``clk``. Every crossing between them goes through the synchronizer wrapper or a
+handshake whose data is held stable while it is sampled. The generated ``sns_clk`` is related to ``clk``, but
+its crossings to ``reg_clk`` are asynchronous.
+
+The divider counts ``clk`` cycles from 0 to 8 and toggles its output flop at the end of each count, which gives
+a period of 18 ``clk`` cycles with 50% duty. ``sns_clk`` is taken from the clock mux ``u_sns_mux`` after the
+divider flop, which selects ``clk`` when ``test_mode`` is 1 and the divider output otherwise. The mux select is
+``test_mode`` alone, so a change of ``scan_en`` never switches a clock, and the shifted-in divider state cannot
+glitch the sensor clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - ``clk``, ``reg_clk``
+     - Notes
+   * - ``func``
+     - 0, 0
+     - 1.111 ns, 10 ns
+     - all three clocks as in the table above
+   * - ``shift``
+     - 1, 1
+     - 10 ns, 10 ns
+     - the sensor-domain registers are clocked by ``clk`` through the test mux, every clock gate is open
+       through its ``SE`` pin, and both reset synchronizers are bypassed
+
+Clock gates are ICG cells behind ``bsd_clock_gate`` with ``SE`` driven by ``scan_en``. The large register banks
+are gated: shadow lists, limit banks, slot contexts, packer state and per-stream CRC state. A gated bank with a
+synchronous reset must receive clock edges while its reset is asserted, so its gate enable includes the reset.
+Banks without a reset (shadow lists, limit banks, buffer entries) are gated by their load condition alone.
+
+Resets
+======
+
+Every register has a synchronous active-low reset, or none when it is a datapath register behind a valid,
+because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each
+passes through ``bsd_reset_sync`` (two flops, bypassed when ``test_mode`` is 1). The synchronized core reset is
+pipelined through two more flops to the spine units and into each engine's ``rst_n`` port, where the engine
+registers it again. Each engine has its own pipeline flop, which makes its ``rst_n`` port a timed data path from a
+register next to it. Assertion and release both take effect in the spine units 4 to 5 ``clk`` cycles after the
+input changes, and inside the engines 6 to 7 cycles after it.
+
+The sensor divider is reset with the core and restarts when the core reset ends. The ``sns_clk`` domain reset
+is the synchronized core reset held for 40 more ``clk`` cycles by a counter in the ``clk`` domain, then
+synchronized into ``sns_clk``. The divider produces its first rising edge 9 ``clk`` cycles after release and
+its second after 27, both inside the 40-cycle hold, so both synchronizer stages load the reset value and the
+domain sees its reset on the third and fourth edges.
+
+Core reset alone
+----------------
+
+Every stream, FIFO pointer, table state, combiner state and core counter is cleared. Chunks in flight are lost
+without a final write. ``seg_ready``, ``seg_space``, ``seg_hdr_space`` and ``wr_valid`` are 0 while the core is
+in reset, and ``seg_space`` and ``seg_hdr_space`` rise for every stream once it ends. The register domain keeps
+its registers. A core access in flight completes with the error response, and STATUS[0] reads 1 until the
+register side sees the core out of reset. The sensor domain is reset after the core reset ends. The register
+side sees the sensor domain down within three ``reg_clk`` cycles of the core reset, and then clears TEMP's valid
+bit and holds ``ot_alarm`` at 0. Both stay so until the sensor domain is up again, 72 ``clk`` cycles after the
+core reset ends and one synchronizer later, when the settings are sent again and codes flow.
+
+Register reset alone
+--------------------
+
+The register-domain registers return to their reset values, and the sensor domain receives the reset SNS_CTRL
+and OT_THRESH values once the register reset ends. Decoding continues. A core access in flight is dropped
+without replay: the core side sees the register side in reset, finishes its half of the handshake and waits
+for the lines to return to zero. ``reg_ack`` and ``ot_alarm`` are 0 while the register domain is in reset.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must be low for at least 64 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. Each
+length covers every clock, pipeline and handshake that the reset has to clear.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step after ``rst_n`` falls
+     - Time
+     - ``clk`` cycles
+   * - reset synchronizer and two pipeline flops pass the reset to ``u_regs`` (the asynchronous edge costs up
+       to one more cycle)
+     - 5 cycles
+     - 5
+   * - core side raises its in-reset flag
+     - 1 cycle
+     - 6
+   * - register side samples the flag, passes its second stage and, in CORE_BUSY, drops its request
+     - 3 ``reg_clk`` cycles and the sampling window
+     - 34
+   * - the request is low one cycle before the core side's request synchronizer leaves reset
+     - 1 cycle
+     - 35
+
+The core side's synchronizer leaves reset at least 4 cycles after ``rst_n`` rises (two synchronizer stages and
+two pipeline flops). So ``rst_n`` must be low for at least 35 - 4 = 31 cycles, or a request still high at
+release would be served again. Every core flop sees the reset within 7 cycles, well inside this chain, and the
+in-reset flag is high far longer than the 10 ns that the register side needs to sample it. The specification's
+64 cycles leave 33 cycles (37 ns, more than three ``reg_clk`` periods) of margin. The sensor domain adds
+nothing, because its reset is held for 40 cycles after the core reset ends, whatever its length.
+
+.. list-table:: ``reg_rst_n``
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - What the reset must clear
+     - Needs
+     - ``reg_clk`` cycles
+   * - reset synchronizer catches the input (2 stages and 1 for the asynchronous edge)
+     - 3 cycles
+     - 3
+   * - every register-domain flop sees at least one edge with reset low
+     - 1 cycle
+     - 4
+   * - the sensor side sees the settings request low before the register side may load new settings
+     - 2 ``sns_clk`` periods, 40 ns
+     - 4
+
+The settings crossing sets the length. The register that holds the settings for the sensor domain has no
+reset, and the register side may load it again as soon as it is out of reset and sees no acknowledge. If the
+sensor side has seen a request but not yet acknowledged it when the register reset drops the request, its
+synchronizer needs two ``sns_clk`` edges to see the request low. Four ``reg_clk`` cycles are exactly those two
+periods, and the two cycles in which the register side waits for the sensor to be seen up after its reset are
+the margin. No other handshake needs more. After its reset the register side raises no core request until the
+core's acknowledge is seen low, and the core side samples the in-reset flag within 3.3 ns.
+
+Ports during reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. During a core reset ``seg_ready``,
+``seg_space``, ``seg_hdr_space`` and ``wr_valid`` are 0. During a register reset ``reg_ack`` is 0. An access to
+a core-domain register while the core is in reset completes with the error response after a grace of four
+``reg_clk`` cycles.
+
+Errors
+======
+
+Each error ends the chunk with a final write that has ``wr_error`` set. Bytes already written stay written and
+the final write carries the CRC-32C over exactly those bytes. After any error the engine drops the slot's
+remaining body up to and including its end mark, and then the slot is idle. The outcome at the ports and
+registers is defined for each code in the interface specification (section Errors). Here you find where each
+error is found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 22 56
+
+   * - Code
+     - Name
+     - Found by
+     - Condition
+   * - 1
+     - BAD_CODE
+     - engine E2
+     - no length matches, and either 20 valid bits are present or the end word is merged, so the zero-filled
+       window is final
+   * - 3
+     - NO_SELECTOR
+     - engine E2
+     - the next symbol is in group ``nSelectors``, checked before the code bits
+   * - 4
+     - TRUNCATED
+     - engine E2
+     - the matched length is longer than the bits left, and the end word is merged
+   * - 5
+     - EXTRA_DATA
+     - engine E5b
+     - at EOB, the end mark is not yet in the FIFO or 8 or more bits follow the EOB code
+   * - 6
+     - OVERSIZE
+     - engine E5b
+     - a RUNA or RUNB whose run total takes the chunk past 65,536 bytes (the run is cut at the limit), or a
+       literal when the pending run has already filled the chunk
+   * - 7
+     - BAD_HEADER
+     - ``u_tables``
+     - the header failed a legal check; START with the drop bit ends the chunk without decoding
+   * - 8
+     - ABORTED
+     - engine, from ``ctl_abort``
+     - for the decoding slot, taken by E2 before its next code; for a busy slot that is not decoding, a
+       termination without decoding
+
+E2 turns an error into an in-order token and stops stepping. Every code before it completes. For one code
+E2 checks ABORTED first, then NO_SELECTOR, BAD_CODE and TRUNCATED. A zero run still open when error 1, 3, 4 or
+8 ends the chunk is not written. At EOB a pending run is written first, so OVERSIZE wins over EXTRA_DATA.
+``sts_symbol`` counts every code up to and including the one that ends the chunk, but not an error token.
+
+Code 2 (BAD_INDEX) is never produced. With a legal header the move-to-front index is at most ``nInUse`` - 1,
+so the check would be dead logic.
+
+Performance
+===========
+
+Workload and measure
+--------------------
+
+The workload is 16 streams with one 65,536-byte chunk each, made from realistic BWT output, with 2 to 6 tables
+as the encoder chooses. All streams are fed together, and ``wr_ready`` stays high.
+
+The figure of merit is symbols per cycle: the expected symbols of all chunks divided by the ``clk`` cycles from
+the first accepted segment beat to the last accepted final write. A symbol is every Huffman code decoded,
+RUNA, RUNB and EOB included. The specification's goal is 3.0 symbols per cycle.
+
+Rate budget
+-----------
+
+Four engines at one symbol a cycle give a peak of 4.0. The goal of 3.0 therefore needs every engine busy at
+least 75% of the measured window.
+
+The workload case holds 528,631 symbols. Its busiest engine has 135,554 of them (engine 2) and its least busy
+129,176, a balance within 5%. The window can be no shorter than 135,554 cycles, which caps the
+figure at 3.90. The goal allows a window of up to 528,631 / 3.0 = 176,210 cycles, so the busiest engine may lose
+at most about 40,600 cycles in all. The losses are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Loss
+     - Size
+   * - waiting for the engine's first tables
+     - Headers pass through ``u_tables`` one at a time, because ``seg_hdr_space`` waits for an empty ring.
+       The workload headers (6 tables, 44 to 57 symbols, 568 to 748 selectors) take 1,320 to 1,510 cycles each
+       by the count of the table builder section, 22,500 for all 16. An engine whose first header is the fourth
+       in line waits about 4,300 cycles, and one whose first header is the thirteenth about 18,000, which still
+       leaves the figure above 3.4. The parser should send the first header of every engine first.
+   * - switches
+     - up to 12 cycles each, and 18 from an EOB to the next stream's first code; one or two a chunk
+   * - symbol-order table writes
+     - one cycle each, at most 114 a header, and only while another slot of the engine decodes
+   * - input pauses
+     - a header enters the ring at one beat every 5 cycles and holds ``seg_ready`` low meanwhile, about 80
+       cycles for a 250-byte header; the FIFO regions (about 600 symbols a slot) ride through it
+
+The input, FIFO and write bandwidth are not limits. The workload bodies carry about 3.3 bits a symbol, so four
+engines consume about 1.6 bytes a cycle of the 16 bytes a beat that the input carries, and each engine's
+``bs_`` port takes up to 8 bytes a cycle. The ``wr_`` port carries 32 bytes a cycle, which equals four engines at
+8 bytes.
+
+Physical plan
+=============
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 18 26
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Per engine
+     - Area per engine (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404.5
+     - 2
+     - 2,809.0
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+     - 2
+     - 1,404.5
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.1
+     - 1
+     - 1,556.1
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - 1
+     - 280.9
+   * - **engine SRAM**
+     -
+     -
+     - **6**
+     - **6,050.4**
+   * - ``fakeram7_256x32`` (spine)
+     - 8.36 x 42.0
+     - 351.1
+     -
+     -
+
+The cluster holds 24 SRAMs in the engines and one in the spine. The SRAM timing views are typical only. The
+constraints derate their arcs by 10%, and every figure that rests on them is an estimate.
+
+Engine outline
+--------------
+
+Utilization is the area of cells, taps and SRAMs over the core area, and the engine is sized at 48%. The cell
+area is the synthesized area plus 12% for scan, the clock tree and repair. Taps are one cell of 0.108 x 0.27 um
+every 25 um of row, with an endcap at each row end and SRAM edge. With the plan's estimate of 4,900 um2 for the
+grown cell area, the core is (4,900 + 6,050) / 0.48 = 22,800 um2, an outline of 150 x 152 um. The flow repeats
+this derivation from the synthesized area at every run, keeps the 152 / 150 aspect, rounds the core to whole
+rows and sites, and adds four rows (1.08 um) on each side between the core and the die edge for pin access.
+
+The two symbol-order SRAMs and the two 256x64 SRAMs stand in two columns of 84 + 42 = 126 um at the east edge,
+pins facing each other across a channel that holds the symbol-select logic. 126 um of SRAM in a 152 um core
+leaves 26 um for halos and rows. The saved-list SRAM sits beside that channel, next to the move-to-front
+array. The FIFO register file, the window and the Huffman logic sit near the pins on the west edge, toward its
+north end. Only the orientations R0, MX, MY and R180 are used.
+
+Die, channels and notch
+-----------------------
+
+The engines form two mirrored pairs around a vertical spine, and every pin group faces the spine near the
+centre of the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Placement
+   * - engines
+     - lower right R0, upper right MX, lower left MY, upper left R180
+   * - channels
+     - 10 um between each engine and the spine and between the two engines of a pair (the specification allows
+       12 um)
+   * - spine
+     - 60 um wide, full height, x from 160 to 220 um
+   * - die
+     - 2 x 150 + 2 x 10 + 60 = 380 um wide, 2 x 152 + 10 = 314 um high, centre (190, 157)
+   * - notch
+     - 48 x 40 um at x 166 to 214 and y 274 to 314, removed from placement and routing
+   * - spine order, north to south
+     - dispatcher under the notch, table builder, staging SRAM and sensor at the centre, combiner at the south
+   * - sensor
+     - centre within 40 um of (190, 157), 6 um placement halo, no M1 to M4 routing over its body
+
+The die arithmetic uses the 150 x 152 um first cut of the engine core. The four rows that the flow keeps on
+each side of an engine core (2.2 um in all) come out of the 10 um channels, or are added to the die when the
+outline is reset from the first synthesis.
+
+The notch leaves 16 um on each side (6 um of spine and the 10 um channel) for the segment wires that run
+south from its edges. The spine area is 60 x 314 - 48 x 40 = 16,920 um2, of which the staging SRAM and the
+sensor with its halo (34 x 30 um) take 1,371 um2.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 10 38
+
+   * - Edge
+     - Signals
+     - Pins
+     - Density
+   * - notch, three inner edges (128 um)
+     - ``seg_`` inputs (140) and outputs (33)
+     - 173
+     - 1.4 a um
+   * - south, within 80 um of the centre
+     - ``wr_`` (344), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 388
+     - 4.9 a um, one pin in four tracks of a 48 nm vertical layer
+   * - west, in the left pair's 10 um channel
+     - ``reg_`` (84), ``reg_clk``, ``ot_alarm``
+     - 86
+     - 8.6 a um, which needs two horizontal layers (M4 and M6)
+   * - engine west edge, north end
+     - ``bs_`` (76), ``tbl_`` (143), ``out_`` (78), ``ctl_`` and ``sts_`` (9), clock, reset and scan (12)
+     - 318
+     - one pin every 0.192 um (four M4 tracks) in six groups, about 66 um down from 6 um below the north
+       corner
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Ports
+     - Outside
+     - Inside
+     - Notes
+   * - ``seg_``, ``wr_`` inputs
+     - 445 ps
+     - 636 ps
+     - 1,111 - 445 - 30 uncertainty, for buffers, wire and setup into the boundary flop; ``wr_ready`` must
+       also fan out to the load select of about 350 ``wr_`` flops in this time
+   * - ``seg_``, ``wr_`` outputs
+     - 555 ps
+     - 526 ps
+     - clock latency, clock to output and wire from the boundary flop
+   * - ``reg_``, ``ot_alarm``
+     - 4.0 ns
+     - 5.97 ns
+     - against ``reg_clk``
+   * - ``scan_``
+     - 40%
+     - 60%
+     - of the period in each mode
+   * - every engine data port
+     - 667 ps
+     - 414 ps
+     - 60% of 1,111 ps outside, the rest less 30 ps uncertainty inside
+
+A spine-to-engine path has 1,081 ps after uncertainty. The engine keeps 414 ps and the spine 667 ps, which
+covers the clock-to-output of a spine flop, the wire across the 10 um channel and up to about 150 um inside
+the spine. Every engine port has a flop on both sides, and neither side has logic on the path. The cluster
+clock tree balances the spine's port flops against the engines' internal clock latency, taken from their
+timing views.
+
+Power and IR drop
+-----------------
+
+The engines carry M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with their power pins on the M6
+straps, and the M5 straps also reach the SRAMs' M4 supply bars. The cluster adds an M8 and
+M9 mesh fed from bumps, joined to the engine pins and the spine straps. ``VDD_SNS`` comes from its own bump
+through its own strap stack to the sensor's M5 bar and never touches the core grid.
+
+The static drop limit is 2% of each rail. Because the drops of the two levels add, it is shared: 0.5% inside
+each engine and 1.5% in the cluster grid. At the 0.63 V SS supply that is 3.2 mV and 9.5 mV. ``VDD_SNS`` may
+drop 2% of 0.70 V, 14 mV, at 0.4 mA, so its path from bump to pin must stay under 35 ohm. Each SRAM is assumed
+to draw 2.5 mW. One engine's SRAMs then draw 15 mW and the cluster's 62.5 mW. The logic power comes from the
+workload activity.
+
+Threshold voltage
+-----------------
+
+At most 28% of each level's cells may be SLVT. Synthesis maps to LVT first, so flops and clock buffers are LVT.
+After placement the flow holds SLVT at 26% of the cells by moving the SLVT cells with the most slack to LVT,
+which leaves two points for the clock tree and hold buffers.
+
+Figures to be measured
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - Measured
+   * - engine cells
+     - 25,000 (bottom-up 28,000)
+     - to be measured at first synthesis
+   * - spine cells
+     - 17,000 (bottom-up 25,000)
+     - to be measured at first synthesis
+   * - engine cell area
+     - 4,900 um2
+     - to be measured at first synthesis
+   * - engine outline
+     - 150 x 152 um
+     - to be set from first synthesis
+   * - SLVT share per level
+     - at most 28%
+     - to be measured at first synthesis
+   * - WNS and TNS per level
+     - 0
+     - to be measured by the flow
+   * - symbols per cycle over the workload
+     - 3.0
+     - to be measured by the testbench
+   * - longest switch
+     - 12 cycles
+     - to be measured in simulation
+   * - maximal header
+     - 6,000 cycles
+     - to be measured in simulation
+
+Open items
+==========
+
+* At-speed capture of the ``sns_clk`` registers is timed in no mode. A capture mode at 10 ns must be added to
+  the constraints.
+* The scan shift simulation through every chain is not built yet.
+* First counts of the spine units with a plain generic synthesis already exceed the planned 17,000 cells,
+  mostly in the combiner and the table builder. The first synthesis of the flow decides their structure, as
+  the design review's finding R10 requires.
+* The table builder meets 6,000 cycles only while the engine returns ``tbl_`` credits within a few cycles.
+  Slow credits (one every 1 to 40 cycles) bring a maximal header to about 6,000 cycles.
+* The five sensor-pin flops launch on the falling edge of ``sns_clk``. In ``shift`` they share a chain with
+  rising-edge flops, and the order of the two groups in that chain sets whether a rising-to-falling pair
+  shifts as one stage, which the scan shift simulation must take into account.
