@@ -1,0 +1,166 @@
+# Cluster constraints
+
+# Select mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "bsd_cluster.sdc: unknown mode $mode"
+}
+
+# Core clock
+if {$mode eq "shift"} {
+  set core_period 10000.0
+} else {
+  set core_period 1111.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# Register clock, asynchronous to the core clock
+set reg_period 10000.0
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+
+# Sensor clock, the core clock divided by 18 behind the test mux
+# In shift the mux passes clk itself, so sns_clk exists in func only.
+if {$mode eq "func"} {
+  set sns_mux [get_cells -hierarchical -filter "full_name =~ *u_sns_mux* && ref_name =~ AO22*"]
+  create_generated_clock -name sns_clk -source [get_ports clk] -divide_by 18 \
+    [get_pins -of_objects $sns_mux -filter "direction == output"]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The staging SRAM view exists only at typical, so its cell carries 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# The sensor views carry the data sheet's figures, not a characterization, so the
+# sensor is derated 10% like a typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_sensor]
+
+# Hold the test controls for the mode
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  if {!$scan_en_free} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# Drive and load every port
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Segment input and write interface on clk
+# In shift every port gets 40% of the 10 ns period.
+set seg_inputs [get_ports {seg_valid seg_data[*] seg_stream[*] seg_header seg_last seg_end seg_bytes[*] wr_ready}]
+set seg_outputs [get_ports {seg_ready seg_space[*] seg_hdr_space[*] wr_valid wr_data[*] wr_strb[*] wr_stream[*]
+  wr_offset[*] wr_last wr_crc[*] wr_error}]
+if {$mode eq "func"} {
+  set input_budget 445
+  set output_budget 555
+} else {
+  set input_budget [expr {0.4 * $core_period}]
+  set output_budget [expr {0.4 * $core_period}]
+}
+set_input_delay {*}$core_outside -max $input_budget $seg_inputs
+set_input_delay {*}$core_outside -min 0 $seg_inputs
+set_output_delay {*}$core_outside -max $output_budget $seg_outputs
+set_output_delay {*}$core_outside -min 0 $seg_outputs
+
+# Register port and alarm on reg_clk
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] ot_alarm}]
+set reg_budget [expr {$mode eq "func" ? 4000 : 0.4 * $reg_period}]
+set_input_delay {*}$reg_outside -max $reg_budget $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max $reg_budget $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Scan ports at 40% of their clock's period
+# Chain 19 runs through the register domain, every other chain through the core domain.
+set scan_budget [expr {0.4 * $core_period}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+  scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_in[19]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[19]}]
+
+# scan_en reaches flops of both domains
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+
+# Resets
+# In func rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers. Each is referred to the clock of
+# its synchronizer with no outside delay, then bounded by the core period and freed of the hold check, so that
+# the synchronizer sees an edge within one core cycle of the pin.
+# In shift test_mode bypasses the synchronizers and the tester drives both resets on their clocks.
+if {$mode eq "func"} {
+  set_input_delay 0 -clock clk [get_ports rst_n]
+  set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+} else {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports reg_rst_n]
+  set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+}
+
+# Crossings between the core and register domains
+# Every crossing goes through a synchronizer or a held-data handshake. Each is bounded by the core period,
+# the faster of the two, and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Crossings between the sensor and register domains
+# The sensor settings, code and alarm cross through synchronizers or held data, bounded by the register period.
+if {$mode eq "func"} {
+  set_max_delay $reg_period -ignore_clock_latency -from [get_clocks sns_clk] -to [get_clocks reg_clk]
+  set_max_delay $reg_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks sns_clk]
+  set_false_path -hold -from [get_clocks sns_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks sns_clk]
+}
+
+# Relax scan_en in the layout flow only
+# The flow leaves scan_en untied in func so that the shift paths get hold repair. Its own paths then get nine
+# core periods, close to the 10 ns shift period at which the shift mode times them.
+if {$mode eq "func" && $scan_en_free} {
+  set_multicycle_path 9 -setup -from [get_ports scan_en]
+  set_multicycle_path 8 -hold -from [get_ports scan_en]
+}

@@ -1,0 +1,11 @@
+# Cluster flow settings
+
+# Placement
+# The specification allows SLVT on 28% of the cells, and placement leaves two points for the tree and hold buffers.
+set place_density 0.60
+set slvt_share 0.26
+
+# Routing
+# M8 and M9 carry the supply mesh, so signals stop at M7.
+set signal_layers M2-M7
+set clock_layers M4-M7

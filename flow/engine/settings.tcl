@@ -1,0 +1,11 @@
+# Engine flow settings
+
+# Placement
+# The specification allows SLVT on 28% of the cells, and placement leaves two points for the tree and hold buffers.
+set place_density 0.60
+set slvt_share 0.26
+
+# Routing
+# The engine keeps M6 for its supply straps and pins, so signals stop at M5.
+set signal_layers M2-M5
+set clock_layers M4-M5

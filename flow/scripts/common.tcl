@@ -1,0 +1,82 @@
+# Shared stage setup
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $build_dir/flow_vars.tcl
+set design $::flow(DESIGN_NAME)
+set sdc_file constraints/bsd_$level.sdc
+set platform_dir $::flow(PLATFORM_DIR)
+source flow/$level/settings.tcl
+
+# Cells that placement and repair may not use
+# DFFHQx4 and DFFLQx4 have no scan twin, and the *xp* cells are the platform's own exclusions.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+proc read_libraries {} {
+  source $::flow(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::flow(LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+proc read_netlist {} {
+  read_lef $::flow(TECH_LEF)
+  foreach lef [concat $::flow(SC_LEF) $::flow(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_libraries
+  read_verilog $::build_dir/1_synth.v
+  link_design $::design
+}
+
+# Read the SDC and stop on any warning, so that a pattern that matches nothing is fatal
+proc read_constraints {} {
+  tee -variable sdc_text [list read_sdc $::sdc_file]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $sdc_text]
+  if {[llength $warnings]} {
+    error "$::sdc_file: [llength $warnings] warning(s) while reading constraints"
+  }
+  source $::flow(PLATFORM_DIR)/setRC.tcl
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb.tmp
+  file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
+  puts "flow: wrote $::build_dir/$name.odb"
+}
+
+# Cut every row that crosses a box in DBU into its parts west and east of the box
+proc cut_rows_at {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1} continue
+    if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$row_box xMin]
+    set row_y0 [$row_box yMin]
+    set row_x1 [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y0 $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $site_width)) * $site_width}]
+    set east_sites [expr {($row_x1 - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $row_y0 $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+  }
+  return $cut
+}

@@ -1,0 +1,146 @@
+# Placement stage
+
+source flow/scripts/common.tcl
+load_stage scan_replace
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+set_dont_use $dont_use_cells
+
+# Stop on an unconstrained endpoint, a missing clock or a loop
+tee -variable setup_text {check_setup -verbose}
+if {[string trim $setup_text] ne ""} {
+  error "place: check_setup is not clean"
+}
+
+# Stop on a port whose paths have no required time, which check_setup passes over
+set loose {}
+foreach port [all_inputs -no_clocks] {
+  foreach path [find_timing_paths -from $port -path_delay max -unconstrained] {
+    if {[get_property $path slack] > 1e20} {
+      lappend loose [get_full_name $port]
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach path [find_timing_paths -to $port -path_delay max -unconstrained] {
+    if {[get_property $path slack] > 1e20} {
+      lappend loose [get_full_name $port]
+    }
+  }
+}
+if {[llength $loose]} {
+  error "place: [llength $loose] ports unconstrained: [lrange $loose 0 9]"
+}
+
+# Stop on a macro that is loose, off the grid, outside the core, turned or overlapping another
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+set illegal 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "flow: macro $name is [$inst getPlacementStatus], not fixed"
+    incr illegal
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    puts "flow: macro $name is turned [$inst getOrient]"
+    incr illegal
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    puts "flow: macro $name is off the manufacturing grid"
+    incr illegal
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "flow: macro $name lies outside the core"
+    incr illegal
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      puts "flow: macro $name overlaps [$other getName]"
+      incr illegal
+    }
+  }
+  lappend macros $inst
+}
+if {$illegal} {
+  error "place: $illegal illegal macro placements"
+}
+puts "flow: [llength $macros] macros placed legally"
+
+# Stop on a supply pin off its net, or a grid that does not reach every rail and macro
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "flow: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "place: $open_supplies supply pins unconnected"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/place_grid_$net.rpt
+}
+
+# Place globally, with timing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Hold SLVT under its share of the cells by moving the cells with the most slack to LVT
+estimate_parasitics -placement
+set cells [get_cells *]
+set total 0
+set candidates {}
+foreach cell $cells {
+  set master [get_property $cell ref_name]
+  if {[[[ord::get_db] findMaster $master] isBlock]} continue
+  incr total
+  if {![string match *_ASAP7_75t_SL $master]} continue
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  lappend candidates [list $slack [get_full_name $cell] $master]
+}
+set allowed [expr {int(floor($slvt_share * $total))}]
+set excess [expr {[llength $candidates] - $allowed}]
+puts "flow: [llength $candidates] SLVT cells of $total, [format %.1f [expr {100.0 * [llength $candidates] / $total}]]%, at most $allowed"
+if {$excess > 0} {
+  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
+    lassign $candidate slack name master
+    set lvt [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+    [$block findInst $name] swapMaster $lvt
+  }
+  puts "flow: moved $excess SLVT cells to LVT, the last with [format %.1f $slack] ps of slack"
+}
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+tee -file $reports/place_timing.rpt {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+tee -file $reports/place_summary.rpt {report_wns}
+tee -append -file $reports/place_summary.rpt {report_tns}
+tee -append -file $reports/place_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $reports/place_summary.rpt {report_design_area}
+
+save_stage place
