@@ -117,11 +117,10 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[19]}]
 
-# scan_en reaches flops of both domains
+# Test controls on the core clock
+# scan_en also reaches the register domain's chain, where it is a crossing like any other.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # In func rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers. Each is referred to the clock of

@@ -21,8 +21,9 @@
     "top": "bsd_cluster_tb",
     "files": [
       "rtl/spine/*.sv",
-      "rtl/macros/thermal_sensor.sv",
       "sim/macros/thermal_sensor_pkg.sv",
+      "sim/macros/thermal_sensor_model.sv",
+      "sim/macros/fakeram7_256x32.v",
       "tb/bsd_cluster_tb.sv"
     ],
     "instance": "dut.u_engine0",

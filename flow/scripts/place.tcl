@@ -97,8 +97,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
 # Repair slew, capacitance and fanout, then legalize
+# repair_design leaves a net alone while case analysis holds it, so test_mode is released for the repair and
+# then tied low again, as the func constraints that the flow reads have it.
 estimate_parasitics -placement
+set test_mode [get_ports -quiet test_mode]
+if {[llength $test_mode]} {
+  unset_case_analysis $test_mode
+}
 repair_design
+if {[llength $test_mode]} {
+  set_case_analysis 0 $test_mode
+}
 detailed_placement
 check_placement -verbose
 

@@ -48,9 +48,15 @@ module bsd_tables_list (
   assign scan_push   = byte_used && !group_empty && (fill == 4'd15);
   assign scan_stall  = scan_push && list_request;
 
+  // Decode the lane instead of writing a part-select at a variable base. Yosys writes
+  // that select out with a negative base, which Verilator reads back as X.
   always_comb begin
     gathered_next = gathered;
-    gathered_next[8 * fill +: 8] = scan_byte[7:0];
+    for (int lane = 0; lane < 16; lane++) begin
+      if (fill == 4'(lane)) begin
+        gathered_next[8*lane +: 8] = scan_byte[7:0];
+      end
+    end
   end
 
   // gather used bytes in increasing order, 16 a half-word

@@ -230,7 +230,11 @@ module bsd_tables_order (
   // pack 14 symbols a word
   always_comb begin
     order_next = (order_slot == 4'd0) ? 126'd0 : order_word;
-    order_next[9*order_slot +: 9] = chosen;
+    for (int slot = 0; slot < 14; slot++) begin
+      if (order_slot == 4'(slot)) begin
+        order_next[9*slot +: 9] = chosen;
+      end
+    end
   end
 
   assign emit_last  = (emitted == nsym - 9'd1);

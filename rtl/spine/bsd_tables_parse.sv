@@ -225,7 +225,11 @@ module bsd_tables_parse (
 
   always_comb begin
     select_next = (select_slot == 5'd0) ? 63'd0 : select_word;
-    select_next[3 * select_slot +: 3] = selected;
+    for (int slot = 0; slot < 21; slot++) begin
+      if (select_slot == 5'(slot)) begin
+        select_next[3*slot +: 3] = selected;
+      end
+    end
   end
 
   // walk the header fields
