@@ -7,7 +7,7 @@ OUT := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test test-model cases check-cases bench-engine bench-cluster early-engine early-cluster \
+.PHONY: all picture test test-model cases check-cases bench-engine bench-cluster early-engine early-cluster \
   fourstate ci signoff views clean
 
 all: place-engine
@@ -42,3 +42,11 @@ test ci: test-model bench-engine bench-cluster flow-ci early-engine early-cluste
 
 clean:
 	rm -rf build/*
+
+# Layout picture of the placed engine, for the README (needs xvfb-run)
+runs/engine_place.png: $(BUILD)/engine/place.odb scripts/layout_picture.tcl
+	DATABASE=$(BUILD)/engine/place.odb PICTURE=$(BUILD)/engine/picture.png \
+	  xvfb-run -a $(OPENROAD) -no_splash scripts/layout_picture.tcl
+	convert $(BUILD)/engine/picture.png -resize 360x360 $@
+
+picture: runs/engine_place.png

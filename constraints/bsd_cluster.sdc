@@ -157,9 +157,9 @@ if {$mode eq "func"} {
 }
 
 # Relax scan_en in the layout flow only
-# The flow leaves scan_en untied in func so that the shift paths get hold repair. Its own paths then get nine
-# core periods, close to the 10 ns shift period at which the shift mode times them.
+# The flow leaves scan_en untied in func so that the shift paths get hold repair. Its own paths then get a bound
+# of nine core periods, close to the 10 ns shift period at which the shift mode times them. A bound on the port
+# also takes precedence over the clock crossing bounds for the flops of the register domain.
 if {$mode eq "func" && $scan_en_free} {
-  set_multicycle_path 9 -setup -from [get_ports scan_en]
-  set_multicycle_path 8 -hold -from [get_ports scan_en]
+  set_max_delay [expr {9 * $core_period}] -from [get_ports scan_en]
 }

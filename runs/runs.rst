@@ -88,7 +88,7 @@ cells, taps and macros, and utilization is that over the core.
      - engine_sram_address.rst
    * - cluster-01
      - spine first revision
-     - scan replacement
+     - scan replacement, floorplan check PASS
      -
      -
      -
@@ -97,3 +97,47 @@ cells, taps and macros, and utilization is that over the core.
      -
      -
      - cluster_floorplan.rst
+   * - engine-07
+     - fourth revision
+     - placement, from an empty build folder (7 min 46 s with the floorplan check)
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 12908
+     - 47.3%
+     - engine_sram_address.rst
+   * - cluster-02
+     - spine first revision
+     - stopped in legalization
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cluster_floorplan.rst
+   * - cluster-03
+     - spine first revision
+     - placement (12 min)
+     - -1703.7
+     - -544896
+     -
+     -
+     -
+     - 123510
+     - 86%
+     - cluster_placement.rst
+   * - cluster-03, retimed
+     - spine first revision
+     - placement, retimed with the scan_en bound
+     - -416.0
+     - -270022
+     -
+     -
+     -
+     - 123510
+     - 86%
+     - cluster_placement.rst
