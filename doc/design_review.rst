@@ -92,7 +92,9 @@ Plan review
        CRC-32C lanes, and the engine about 28,000 with its hold buffers.
      - The plan states both counts. The CRC structure is chosen from the first synthesis, and the planned sizes
        are corrected to what the function needs.
-     - first synthesis count of each unit
+     - First synthesis (runs engine-07 and cluster-03): the engine is 45,984 cells, about 22,000 of them in
+       the move-to-front list and its shadow, and the spine is about 71,500, mostly in the table builder's
+       length store and the combiner's four lanes. Both are far above plan and the size is listed open.
    * - R11
      - medium
      - Noted without a worked case: a sensor test mux selected by ``scan_en`` would glitch when the shifted-in
@@ -124,7 +126,8 @@ A second review worked six cases through the revised plan. Each settled rule is 
        in the shadow, so the restore reads stale words from the SRAM.
      - A restore of a slot whose list is still in a shadow that has not been written back reads that shadow
        instead of the SRAM.
-     - ``switches``
+     - Open. The bypass is built, but neither ``switches`` nor the engine unit check's ``starve`` and
+       ``bursts`` cases restore a list from a pending shadow word, so no committed test shows it yet.
    * - 2
      - high
      - A header larger than the 1 KiB ring cannot be checked before its tables are written, because it does not

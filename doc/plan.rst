@@ -986,8 +986,8 @@ At most 28% of each level's cells may be SLVT. Synthesis maps to LVT first, so f
 After placement the flow holds SLVT at 26% of the cells by moving the SLVT cells with the most slack to LVT,
 which leaves two points for the clock tree and hold buffers.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -998,31 +998,32 @@ Figures to be measured
      - Measured
    * - engine cells
      - 25,000 (bottom-up 28,000)
-     - to be measured at first synthesis
+     - 45,984 after synthesis, 48,093 after placement (run engine-07)
    * - spine cells
      - 17,000 (bottom-up 25,000)
-     - to be measured at first synthesis
+     - about 71,500 after synthesis (run cluster-03)
    * - engine cell area
      - 4,900 um2
-     - to be measured at first synthesis
+     - 6,113 um2 of cells after synthesis (run engine-07)
    * - engine outline
      - 150 x 152 um
-     - to be set from first synthesis
+     - about 166 x 168 um at 47.3% (run engine-07)
    * - SLVT share per level
      - at most 28%
-     - to be measured at first synthesis
+     - engine 17.9% (engine-07), cluster 22.4% (cluster-03), after placement
    * - WNS and TNS per level
      - 0
-     - to be measured by the flow
+     - engine 0 and 0 (engine-07), cluster -416 ps and -270 ns (cluster-03), at placement with ideal clocks
    * - symbols per cycle over the workload
      - 3.0
-     - to be measured by the testbench
+     - 3.387 (testbench run ``workload``)
    * - longest switch
      - 12 cycles
-     - to be measured in simulation
+     - 11 cycles (engine unit check)
    * - maximal header
      - 6,000 cycles
-     - to be measured in simulation
+     - 4,531 to 4,724 cycles with prompt credits, 5,991 with credits returned only every 1 to 40 cycles
+       (table-builder unit check)
 
 Open items
 ==========
