@@ -88,5 +88,6 @@ with `read_slang`, Verilator, Icarus Verilog, and Python 3 with numpy and pytest
 Build results go to `build/`, which you can point at a cache folder with a link. `runs/runs.rst` keeps the
 table of runs and a record of each run that decided something.
 
-CI (`.ci/run`) installs Icarus Verilog and the Python packages, then calls `make test`. It takes about 40 minutes,
-most of it in the mutant draws and the two syntheses.
+CI (`.ci/run`) installs Icarus Verilog and the Python packages, then calls `make test`. A run from a clean
+checkout of commit `1a1a72d` took 29 minutes on 15 cores, most of it in the mutant draws (4 and 10 minutes) and
+the engine's synthesis and placement (8 minutes), which is above the 20 minutes that CI aims at.
