@@ -53,6 +53,12 @@ previous_eco_hold := eco.odb
 previous_finish_engine := eco.odb
 previous_finish_cluster := eco_hold.odb
 
+# Script of each stage, where a level runs its own
+# The cluster's ECO routes only the nets that its repair touched, since routing every net of the cluster again takes
+# as long as its detailed route. The engine keeps the ECO that it was signed off with.
+stage_script = $(or $(script_$(2)_$(1)),$(2))
+script_eco_cluster := eco_cluster
+
 # Modes that the clock tree stage repairs after func, each in an openroad session of its own
 # OpenSTA holds one set of constraints a session. capture comes first and stands for shift too. func@fast repairs
 # hold with the fast corner alone, where the divided clock's latency is read right, and func is checked again last.
@@ -64,11 +70,12 @@ REPAIR_MODES_engine :=
 COMMON_INPUTS = $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/scripts/liberty.tcl \
   $(PROJECT_ROOT)/constraints/bsd_$(1).sdc $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
   $(if $(filter cluster,$(1)),$(ENGINE_BLOCK_VIEWS) $(BUILD)/engine/views/bsd_engine_ss_latency.txt)
-STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(2).tcl $(wildcard $(PROJECT_ROOT)/flow/$(1)/$(2).tcl) \
+STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $(wildcard $(PROJECT_ROOT)/flow/$(1)/$(2).tcl) \
   $(if $(filter scan_replace,$(2)),$(PROJECT_ROOT)/flow/$(1)/scan_chains.tcl) \
   $(if $(filter droute,$(2)),$(PROJECT_ROOT)/flow/$(1)/groute.tcl) \
   $(if $(filter eco,$(2)),$(BUILD)/$(1)/droute.spef) \
   $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
+  $(if $(and $(filter cluster,$(1)),$(filter eco eco_hold,$(2))),$(PROJECT_ROOT)/flow/scripts/eco_route.tcl) \
   $(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),$(PROJECT_ROOT)/flow/scripts/modes.tcl)
 
 # Write a stamp from the content of its inputs, and touch it only when that content changes
@@ -114,7 +121,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SCAN_EN_FREE=1 FLOW_HOME=$(FLOW_HOME) \
 	  PREVIOUS_STAGE=$(basename $(or $(previous_$(2)_$(1)),$(previous_$(2)))) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
-	  -log $(BUILD)/$(1)/logs/$(2).log flow/scripts/$(2).tcl
+	  -log $(BUILD)/$(1)/logs/$(2).log flow/scripts/$(call stage_script,$(1),$(2)).tcl
 	$(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),@for mode in $(REPAIR_MODES_$(1)); do \
 	  echo "flow: $(1) $(2) in $$$$mode"; \
 	  cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SCAN_EN_FREE=1 SIGNOFF_MODE=$$$$mode MODE_STAGE=$(2) \

@@ -12,5 +12,5 @@ set hold_margin 15
 set route_iterations 64
 
 # Hold margin of the ECO at the fast corner alone
-# It repairs only what the ECO's two-corner session misread, not the endpoints that the ECO's own route moved.
-set fast_hold_margin 5
+# It repairs the divided clock's registers, which the ECO leaves out, and what the ECO's route moved.
+set fast_hold_margin 10

@@ -1,8 +1,8 @@
 # Hold ECO at the fast corner alone
 
 # With two corners loaded, a divided clock takes the slow corner's latency up to its divider at the fast corner
-# too, so the ECO's own session reads hold on the divided clock's registers hundreds of ps short and gives up on
-# them. This session loads the fast corner only and repairs what is really short there.
+# too, so the ECO's own session misreads hold on the divided clock's registers and leaves them out. This session
+# loads the fast corner only and repairs what is really short there.
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
 source $platform_dir/liberty_suppressions.tcl
@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 source flow/$level/eco.tcl
+source flow/scripts/eco_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -28,11 +29,14 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set net_count_before [llength [$block getNets]]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
 
 # Repair hold
-# The margin is smaller than the ECO's, so that endpoints that the ECO's route moved by a few ps do not cost another
-# route of every net. Setup is not loaded here.
+# Setup is not loaded here, so the margin stays below the ECO's, which keeps buffers off the core clock's paths
+# that the ECO's route moved by a few ps.
 global_route -start_incremental
 repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent 1
 
@@ -55,25 +59,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route every signal net again on the global routes, as the ECO does, unless nothing changed
-set changed [expr {[dict size $moved] > 0 || $net_count_before != [llength [$block getNets]]}]
-set rerouted 0
-foreach net [$block getNets] {
-  if {!$changed} break
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "flow: $rerouted nets to reroute"
-global_route -end_incremental -guide_file $build_dir/route.guide \
-  -congestion_report_file $reports/route_congestion_eco_hold.rpt
-if {$rerouted > 0} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $reports/route_drc_eco_hold.rpt -droute_end_iter $route_iterations -verbose 1
-}
-if {![design_is_routed]} {
-  error "eco_hold: nets are left unrouted"
-}
+# Route the changed nets and their neighbours again
+route_eco_changes $moved $nets_before eco_hold
 save_stage eco_hold

@@ -1,0 +1,70 @@
+# Timing ECO on the routed cluster
+
+source flow/scripts/common.tcl
+set ::clock_tree_built 1
+load_stage droute corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source flow/$level/eco.tcl
+source flow/scripts/eco_route.tcl
+set reports $build_dir/reports
+file mkdir $reports
+
+# Annotate both corners with the routed wires' parasitics
+# Each corner reads the SPEF on its own, since a single read leaves the fast corner on the slow corner's values.
+read_spef -corner slow $build_dir/droute.spef
+read_spef -corner fast $build_dir/droute.spef
+# Leave hold into the divided clock's registers to the hold ECO at the fast corner alone
+# With both corners loaded, sns_clk takes the slow latency up to its divider at the fast corner too, so hold into
+# its registers reads about 200 ps short that is not there, and repair would spend thousands of buffers on it.
+set_false_path -hold -to [get_clocks sns_clk]
+tee -file $reports/eco_before.rpt {report_wns}
+tee -append -file $reports/eco_before.rpt {report_tns}
+tee -append -file $reports/eco_before.rpt {report_worst_slack -min}
+tee -append -file $reports/eco_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# Record each cell's master and each net's pin count before the repair
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# Repair slew, then setup, then hold, with margins against the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+
+# Lock every cell that the repair left alone, so that legalization moves only new and resized cells
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    dict set moved $name 1
+  }
+}
+puts "flow: [dict size $moved] new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the changed nets and their neighbours again
+route_eco_changes $moved $nets_before eco
+
+# Report against the parasitics read before the repair
+# No extraction runs in this session: a database that has been extracted saved its wires with thousands of
+# spacing, enclosure and area errors, so the sign-off run extracts the result instead.
+report_stage eco
+
+save_stage eco
