@@ -35,8 +35,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # Stage scripts, in flow order
-# The cluster adds a hold ECO at the fast corner alone, for the registers of its divided clock.
-STAGES := floorplan macros pins pdn scan_replace place cts groute droute eco eco_hold finish
+# Ahead of its ECO, the cluster repairs hold at the fast corner alone, for the registers of its divided clock.
+STAGES := floorplan macros pins pdn scan_replace place cts groute droute eco_hold eco finish
 STAGES_engine := $(filter-out eco_hold,$(STAGES))
 STAGES_cluster := $(STAGES)
 previous_floorplan := 1_synth.v
@@ -49,13 +49,12 @@ previous_cts := place.odb
 previous_groute := cts.odb
 previous_droute := groute.odb
 previous_eco := droute.odb
-previous_eco_hold := eco.odb
-previous_finish_engine := eco.odb
-previous_finish_cluster := eco_hold.odb
+previous_eco_cluster := eco_hold.odb
+previous_eco_hold := droute.odb
+previous_finish := eco.odb
 
 # Script of each stage, where a level runs its own
-# The cluster's ECO routes only the nets that its repair touched, since routing every net of the cluster again takes
-# as long as its detailed route. The engine keeps the ECO that it was signed off with.
+# The cluster's ECO starts from its hold ECO and leaves the divided clock's hold to it.
 stage_script = $(or $(script_$(2)_$(1)),$(2))
 script_eco_cluster := eco_cluster
 
@@ -74,8 +73,7 @@ STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $
   $(if $(filter scan_replace,$(2)),$(PROJECT_ROOT)/flow/$(1)/scan_chains.tcl) \
   $(if $(filter droute,$(2)),$(PROJECT_ROOT)/flow/$(1)/groute.tcl) \
   $(if $(filter eco,$(2)),$(BUILD)/$(1)/droute.spef) \
-  $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
-  $(if $(and $(filter cluster,$(1)),$(filter eco eco_hold,$(2))),$(PROJECT_ROOT)/flow/scripts/eco_route.tcl) \
+  $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
   $(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),$(PROJECT_ROOT)/flow/scripts/modes.tcl)
 
 # Write a stamp from the content of its inputs, and touch it only when that content changes
@@ -137,11 +135,6 @@ $(BUILD)/$(1)/droute.spef: $(BUILD)/$(1)/droute.odb $(PROJECT_ROOT)/flow/scripts
 	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) EXTRACT_STAGE=droute \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(BUILD)/$(1)/logs/extract.log flow/scripts/extract.tcl
 endef
-
-# Parasitics of the ECO's routes, for the cluster's hold ECO
-$(BUILD)/cluster/eco.spef: $(BUILD)/cluster/eco.odb $(PROJECT_ROOT)/flow/scripts/extract.tcl
-	cd $(PROJECT_ROOT) && LEVEL=cluster BUILD_DIR=$(BUILD)/cluster EXTRACT_STAGE=eco \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(BUILD)/cluster/logs/extract_eco.log flow/scripts/extract.tcl
 
 $(foreach level,engine cluster,$(eval $(call synth_rules,$(level))))
 $(foreach level,engine cluster,$(eval $(call extract_rule,$(level))))

@@ -12,5 +12,5 @@ set hold_margin 15
 set route_iterations 64
 
 # Hold margin of the ECO at the fast corner alone
-# It repairs the divided clock's registers, which the ECO leaves out, and what the ECO's route moved.
+# It repairs the divided clock's registers, which the ECO leaves out.
 set fast_hold_margin 10

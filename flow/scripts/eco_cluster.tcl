@@ -2,20 +2,20 @@
 
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
-load_stage droute corners
+load_stage $::env(PREVIOUS_STAGE) corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 source flow/$level/eco.tcl
-source flow/scripts/eco_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
 # Annotate both corners with the routed wires' parasitics
+# The hold ECO's new nets have none, so their pins' load alone is timed.
 # Each corner reads the SPEF on its own, since a single read leaves the fast corner on the slow corner's values.
 read_spef -corner slow $build_dir/droute.spef
 read_spef -corner fast $build_dir/droute.spef
-# Leave hold into the divided clock's registers to the hold ECO at the fast corner alone
+# Leave hold into the divided clock's registers to the hold ECO, which repairs it at the fast corner alone
 # With both corners loaded, sns_clk takes the slow latency up to its divider at the fast corner too, so hold into
 # its registers reads about 200 ps short that is not there, and repair would spend thousands of buffers on it.
 set_false_path -hold -to [get_clocks sns_clk]
@@ -59,8 +59,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route the changed nets and their neighbours again
-route_eco_changes $moved $nets_before eco
+# Route every signal net again on the global routes
+# The detailed router, run incrementally on the routed engine, stopped on a pin without access point (DRT-1231)
+# beside a new hold buffer, on a net that the repair had not touched. Routing every net again along the unchanged
+# global routes avoids that and keeps the parasitics close to the ones repaired against.
+set rerouted 0
+set changed [expr {[dict size $moved] > 0 || [dict size $nets_before] != [llength [$block getNets]]}]
+foreach net [$block getNets] {
+  if {!$changed} break
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "flow: $rerouted nets to reroute"
+global_route -end_incremental -guide_file $build_dir/route.guide \
+  -congestion_report_file $reports/route_congestion_eco.rpt
+
+# Route, unless the repair changed nothing
+if {$rerouted > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $reports/route_drc_eco.rpt -droute_end_iter $route_iterations -verbose 1
+}
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
 
 # Report against the parasitics read before the repair
 # No extraction runs in this session: a database that has been extracted saved its wires with thousands of

@@ -1,42 +1,38 @@
-# Last ECO of the cluster: hold at the fast corner alone, and supply stripe ends
+# Hold ECO of the cluster at the fast corner alone
 
 # With two corners loaded, a divided clock takes the slow corner's latency up to its divider at the fast corner
 # too, so the ECO's own session misreads hold on the divided clock's registers and leaves them out. This session
-# loads the fast corner only and repairs what is really short there.
+# loads the fast corner only, repairs what is really short there, and places the buffers. The ECO that follows
+# routes them with its own.
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $::flow(LIB_FILES) {
   read_view [fast_library $lib]
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/droute.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 source flow/$level/eco.tcl
-source flow/scripts/eco_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Annotate the routed wires of the ECO
-read_spef $build_dir/eco.spef
+# Annotate the routed wires
+read_spef $build_dir/droute.spef
 tee -file $reports/eco_hold_before.rpt {report_worst_slack -min}
 tee -append -file $reports/eco_hold_before.rpt {report_checks -path_delay min -group_path_count 20 -format end}
 
-# Record each cell's master and each net's pin count before the repair
+# Record each cell's master before the repair
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
-}
 
 # Repair hold
-# Setup is not loaded here, so the margin stays below the ECO's, which keeps buffers off the core clock's paths
-# that the ECO's route moved by a few ps.
+# Setup is not loaded here, so the margin stays below the ECO's, which repairs the core clock's hold with setup in
+# view.
 global_route -start_incremental
 repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent 1
 
@@ -63,8 +59,8 @@ foreach inst $locked {
 # The grid's M5 stripes stop 0.11 um below the pins on the notch's south edge. Where a pin sits on a stripe's line
 # or beside it, the router leaves a spacing marker against the stripe's last via stack that its passes never
 # clear. Ending such a stripe at its via stack one row lower clears it, and the top row's rail is still fed by the
-# stripes on either side. The port's nets then route again with the hold repair's. Only upright stripes below a
-# pin occur.
+# stripes on either side. The ECO routes the port's nets again with every other. Only upright stripes below
+# a pin occur.
 set stripe_reach [ord::microns_to_dbu 0.5]
 set stripe_side [ord::microns_to_dbu 0.1]
 set row_height [ord::microns_to_dbu 0.27]
@@ -119,9 +115,6 @@ foreach supply {VDD VSS} {
         odb::dbSBox_destroy $via
       }
       incr trimmed
-      foreach iterm [[$bterm getNet] getITerms] {
-        dict set moved [[$iterm getInst] getName] 1
-      }
       puts "flow: ended the [$layer getName] $supply stripe at x [ord::dbu_to_microns $x0] below\
         [$bterm getName] at y [ord::dbu_to_microns $new_y1], [llength $removed] vias off"
       break
@@ -130,6 +123,6 @@ foreach supply {VDD VSS} {
 }
 puts "flow: $trimmed supply stripe ends shortened"
 
-# Route the changed nets and their neighbours again
-route_eco_changes $moved $nets_before eco_hold
+# Route the new nets globally, so that the ECO's detailed route has their guides
+global_route -end_incremental -congestion_report_file $reports/route_congestion_eco_hold.rpt
 save_stage eco_hold
