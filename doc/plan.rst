@@ -1093,7 +1093,7 @@ Die, channels and notch
 The engines form two mirrored pairs around a vertical spine, and every pin group faces the spine near the
 centre of the cluster. The flow sets the die from the engine's outline, the 10 um channels and the 60 um spine.
 It rounds the width to the site grid and the core height to whole rows, and keeps four rows above and below
-the core. The figures below are those of run cluster-06.
+the core. The figures below are those of run cluster-12, on the engine of run engine-16.
 
 .. list-table::
    :header-rows: 1
@@ -1102,32 +1102,33 @@ the core. The figures below are those of run cluster-06.
    * - Item
      - Placement
    * - engines
-     - ``u_engine0`` MY at (0, 1.1), ``u_engine1`` R180 at (0, 184.1), ``u_engine2`` R0 at (250.5, 1.1) and
-       ``u_engine3`` MX at (250.5, 184.1) um
+     - ``u_engine0`` MY at (0, 1.104), ``u_engine1`` R180 at (0, 183.588), ``u_engine2`` R0 at (250.02, 1.104)
+       and ``u_engine3`` MX at (250.02, 183.588) um
    * - channels
-     - 10.0 um between each engine and the spine and 10.2 um between the two engines of a pair (the
+     - 10.0 um between each engine and the spine and 10.224 um between the two engines of a pair (the
        specification allows 12 um)
    * - spine
-     - x from 180.4 to 240.5 um, full height
+     - x from 179.992 to 240.02 um, full height
    * - die
-     - 2 x 170.424 + 2 x 10 + 60 = 420.85 um, rounded up to 420.876 um wide, and 2 x 172.8 + 10 = 355.6 um,
-       rounded up to 355.86 um of rows and 1.08 um above and below, 358.02 um high
+     - 2 x 169.992 + 2 x 10 + 60 = 419.984 um, rounded up to 420.012 um wide, and 2 x 172.26 + 10 = 354.52 um,
+       rounded up to 354.78 um of rows and 1.08 um above and below, 356.94 um high
    * - notch
-     - 48 x 40 um at x 186.4 to 234.4 and y 318.0 to 358.0, blocked on M1 to M9 with its rows cut
+     - 48 x 40 um at x 186.006 to 234.006 and y 316.94 to 356.94, blocked on M1 to M9 with its rows cut
    * - sensor
-     - R0 at (199.4, 170.0) um, its centre within 0.1 um of the die's centre (210.4, 179.0), with a 6 um halo
-       whose rows are cut
+     - R0 at (198.96, 169.44) um, its centre within 0.05 um of the die's centre (210.006, 178.47), with a 6 um
+       halo whose rows are cut
    * - staging SRAM
-     - MY at (184.4, 202.0) um, on the west side of the spine 8 um above the sensor's halo
+     - MY at (183.992, 201.456) um, on the west side of the spine 8 um above the sensor's halo
    * - spine units
      - placed by the global placer, with no region of their own
 
-The die is 150,682 um2 against the specification's goal of 151,000 um2. It grew from the first cut's
-380 x 314 um with the engines, by 2 x 20.4 um in width and 2 x 20.8 um in height, plus the rows kept above
-and below the core and the rounding.
+The die is 149,919 um2 against the specification's goal of 151,000 um2. Run cluster-06, on the engine of
+run engine-13, had 420.876 x 358.020 um (150,682 um2). The die grew from the first cut's 380 x 314 um with the
+engines, by 2 x 20 um in width and 2 x 20.3 um in height, plus the rows kept above and below the core and the
+rounding.
 
 The notch leaves 16 um on each side (6 um of spine and the 10 um channel) for the segment wires that run
-south from its edges. The spine area is 60.0 x 358.0 - 48 x 40 = 19,571 um2, of which the staging SRAM and the
+south from its edges. The spine area is 60.028 x 356.94 - 48 x 40 = 19,506 um2, of which the staging SRAM and the
 sensor with its halo (34 x 30 um) take 1,371 um2.
 
 Pins

@@ -69,10 +69,40 @@ so that the project lands between runs, and no routed database was saved::
        Completing 60% with 2157 violations.
        elapsed time = 00:08:28, memory = 22664.94 (MB).
 
-The cluster's ECO is followed by a hold ECO at the fast corner alone (``flow/scripts/eco_hold.tcl``). It reads the
-ECO's routes with parasitics extracted in a session of their own, repairs hold to a 5 ps margin, and routes every
-net again only if it changed something. Tried on engine-16's ECO database, it read +9.6 ps, the sign-off's figure,
-and with the ECO's 15 ps margin it would have added 125 buffers and routed the engine again, which is why the
-cluster's margin there is 5 ps. The finishing stage now loads the stage that make names before it, so the engine
-finishes from its ECO and the cluster from its hold ECO. The engine's finishing stage ran again after that change
-and wrote the same database byte for byte, so its GDS and views were not made again.
+In the next session the detailed route was started again from the saved global routes, alone on the machine, at
+14 threads. It took 59 minutes and 61 passes (the first one left the same 20,197 violations as at 8 threads), at
+a peak of 26.7 GB, and ended with two markers that no later pass cleared::
+
+   [INFO DRT-0199]   Number of violations = 2.
+   violation type: Metal Spacing
+           srcs: net:seg_end net:VDD
+           bbox = (194.7360, 316.7330) - (194.7600, 316.7890) on Layer M5
+
+Both sit on the notch's south edge, where the grid's M5 stripes end 0.11 um below the segment input pins. The
+router's via at each pin comes within 0.06 um of the stripe's last via stack, and on ``seg_end`` and
+``seg_hdr_space[6]`` the pin lies on the stripe's line. The grid stage is not changed for this run, since that
+would lay the cluster out again from the grid on. The hold ECO instead ends each such stripe at its via stack one
+row lower, which it found at six stripe ends (three vias each) beside four ports. The top row's rail is still fed
+by the stripes on either side, 5.4 um away.
+
+The ECO stages were rearranged on this database. An ECO that routed only the touched nets and the nets of the
+cells beside them was tried first. Its repair read hold +6.9 ps at FF without the divided clock and inserted 632
+hold buffers, with 2 buffers and 5 resized cells for slew. Its route of 10,849 nets had 18,410 violations after the
+first pass, about as many as a full route, and stopped in the third pass on a pin without access point::
+
+   [ERROR DRT-1231] Pin u_combine/g_lane\[0\].u_lane/beat_data\[134\]$_DFF_P_/SI does not have access point
+
+So the hold ECO at the fast corner alone (``flow/scripts/eco_hold.tcl``) now comes first. It reads the routed
+database with the parasitics extracted for the ECO, repairs hold to a 10 ps margin, places its buffers, shortens
+the stripe ends and routes the new nets globally. The cluster's ECO (``flow/scripts/eco_cluster.tcl``, the
+engine's ECO with two changes) then starts from it, leaves hold into ``sns_clk`` registers out of its two-corner
+repair, and routes every net again once. The engine's ECO script and stamps are unchanged. On cluster-12 the hold
+ECO read::
+
+   worst slack min 6.53
+   [INFO RSZ-0046] Found 9 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   flow: 6 supply stripe ends shortened
+
+The finishing stage loads the stage that make names before it. The engine's finishing stage ran again after that
+change and wrote the same database byte for byte, so its GDS and views were not made again.
