@@ -75,12 +75,12 @@ foreach bterm [$block getBTerms] {
 }
 set trimmed 0
 foreach supply {VDD VSS} {
-  set vias {}
+  set stacks {}
   set stripes {}
   foreach swire [[$block findNet $supply] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lappend vias $box
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+        lappend stacks $box
       } elseif {[$box getWireShapeType] eq "STRIPE" && [dict exists $pin_boxes [[$box getTechLayer] getName]]} {
         lappend stripes [list $swire $box]
       }
@@ -97,10 +97,10 @@ foreach supply {VDD VSS} {
         error "eco_hold: pin [$bterm getName] sits at the end of a $supply stripe that is not upright"
       }
 
-      # End the stripe at the top of its via stack one row lower, and take off the stacks above
+      # End the stripe at the top of its via stack one row lower, and take off the stacks above with their M3 fill
       set new_y1 $y0
       set removed {}
-      foreach via $vias {
+      foreach via $stacks {
         if {[$via xMin] < $x0 || [$via xMax] > $x1 || [$via yMax] <= $y0 || [$via yMin] >= $y1} continue
         if {[$via yMax] <= $y1 - $row_height} {
           set new_y1 [expr {max($new_y1, [$via yMax])}]
@@ -116,7 +116,7 @@ foreach supply {VDD VSS} {
       }
       incr trimmed
       puts "flow: ended the [$layer getName] $supply stripe at x [ord::dbu_to_microns $x0] below\
-        [$bterm getName] at y [ord::dbu_to_microns $new_y1], [llength $removed] vias off"
+        [$bterm getName] at y [ord::dbu_to_microns $new_y1], [llength $removed] shapes off"
       break
     }
   }
