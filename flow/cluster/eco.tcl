@@ -14,3 +14,6 @@ set route_iterations 64
 # Hold margin of the ECO at the fast corner alone
 # It repairs the divided clock's registers, which the ECO leaves out.
 set fast_hold_margin 10
+
+# Buffer for the register clock pins that a clock leaf reaches only over a long wire
+set clock_far_buffer BUFx12_ASAP7_75t_L

@@ -30,6 +30,59 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Drive far register clock pins from a buffer of their own
+# Two leaf nets of the reg_clk tree reach about 100 um along the channel between the engines to nine register port
+# registers each, and those clock pins read 128 ps of slew at TT against the sign-off's 60 ps. A buffer at the
+# registers' centre now drives them, and the leaf buffer drives the wire to it. The next farthest leaves, at about
+# 58 um, meet the slew limit.
+set clock_reach [ord::microns_to_dbu 80]
+set clock_near [ord::microns_to_dbu 40]
+set clock_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || [llength $registers] == 0} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set farthest 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $clock_near} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$farthest <= $clock_reach} continue
+  set pins {}
+  foreach iterm $far {
+    lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == CLK"]
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  insert_buffer -buffer_cell $clock_far_buffer -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_far_$clock_splits -net_name clock_far_net_$clock_splits
+  incr clock_splits
+  puts "flow: [$net getName] reached [ord::dbu_to_microns $farthest] um, [llength $far] registers now on a buffer at ($x, $y)"
+}
+foreach net [$block getNets] {
+  if {[string match clock_far_net_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 # Repair hold
 # Setup is not loaded here, so the margin stays below the ECO's, which repairs the core clock's hold with setup in
 # view.
