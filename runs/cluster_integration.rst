@@ -106,3 +106,85 @@ ECO read::
 
 The finishing stage loads the stage that make names before it. The engine's finishing stage ran again after that
 change and wrote the same database byte for byte, so its GDS and views were not made again.
+
+The ECO (two-corner, without ``sns_clk`` hold) then read setup met and hold +10.2 ps before its repair, inserted
+622 hold buffers, 2 slew buffers and 5 resized cells, and routed every net again in 8 passes to no violation. The
+finishing stage and the GDS followed.
+
+cluster-12 sign-off
+-------------------
+
+``signoff run signoff/bsd_cluster.toml -j 8`` on cluster-12 took 57 minutes and ended SIGNOFF FAIL::
+
+   FAIL  grid         7 of 9 items passed, 188 s
+           fail connected/VDD: 3 pins and shapes are cut off: M3 (194.655um, 316.693um) - (194.745um, 316.727um), ...
+   FAIL  clocks       24 of 29 items passed, 1023 s
+           fail slew/func/TT: 128.35 ps (at most 60), u_regs/address_q[11]$_DFF_P_/CLK; 12 of 12920 pins over
+   OPEN  ir           1 of 3 items passed, 1036 s
+           error drop/VDD: VDD is not in one piece; see the check grid
+   PASS  drc          3 of 3 items passed, 3381 s
+   SIGNOFF FAIL bsd_cluster (not signed off): 21 passed; failed: rtl, macros, grid, slack, clocks, electrical, levels, record; open: ir
+
+The other failures are pending rows under which nothing failed any more, and ``record``, whose figures are still
+cluster-06's. Those rows were removed: port buffers, shift hold, port skew in ``shift`` and ``capture``, the
+engine's LEF, the RTL register and macro pairing, and ``levels``. What the run measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster-06
+     - cluster-12
+   * - setup slack at SS (func)
+     - +25.3 ps
+     - +6.4 ps
+   * - hold slack at FF
+     - -43.8 ps (shift)
+     - +9.0 ps (shift and capture), +12.7 ps (func)
+   * - port skew
+     - 518 ps
+     - 121 ps
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - LVS
+     - pass
+     - pass
+   * - power at TT on the workload
+     - 193.0 mW
+     - 190.8 mW
+   * - die
+     - 150,682 um2
+     - 149,919 um2
+
+Two causes were found, each fixed in the hold ECO:
+
+* The grid check found the M3 fill shapes of the six via stacks that the hold ECO had taken off, left behind with
+  no connection. The stripe step now takes off the DRCFILL shapes of each stack with its vias.
+* The clock check read 128 ps of slew at TT on 12 register port clock pins against 60 ps. They hang at the end of
+  two ``reg_clk`` leaf nets (``clknet_4_0__leaf_reg_clk`` and ``clknet_4_13__leaf_reg_clk``) whose BUFx24 drivers
+  the tree placed about 100 um east of them in the channel between the engines. The hold ECO now moves register
+  clock pins that a leaf reaches over 80 um onto a BUFx12 at their centre. On the finished database it found
+  exactly these two leaves and 9 and 3 registers. The next farthest leaves, at 58 um, meet the limit.
+
+The drop could not be analysed while the grid was in pieces, so the cluster's drop stays unmeasured on a routed
+layout. The project's own checks on engine-16 and cluster-12:
+
+* ``make flat-timing``: setup +6.4 ps at SS. Hold -35.3 ps at FF (-7.6 ps at SS) from ``scan_in[6]`` into the
+  first scan flop of ``u_engine1``, and -16.2 ps at FF from the dispatcher into ``u_engine1/bs_data_q``, 10
+  endpoints, all into ``u_engine1``. The cluster-level sign-off times the same ``u_engine1/scan_in[2]`` pin at
+  +33.9 ps through the engine's Liberty view. ``make clock-skew`` puts the boundary registers of ``u_engine1`` 68.9
+  ps after the spine mean at FF, against 45.5 to 48.3 ps for the other three. The cause of the 69 ps gap between
+  the view and the flat netlist was not found in this run.
+* ``make clock-skew``: measured, no bar.
+* ``make sensor-window``: pass at SS, TT and FF, at least 13.32 ns of setup slack and 1.787 ns of hold slack.
+* ``make check-layout``: SLVT, utilization, the sensor keep-out and ``VDD_SNS`` pass; the drop of both levels is
+  unknown because the cluster's drop was not analysed.
+* The scan shift simulation (``make scan-shift-cluster`` on the finished databases of engine-16 and cluster-12):
+  20 of 20 chains pass, in 28 minutes at three jobs.
+
+cluster-13
+----------
+
+cluster-13 is cluster-12 from its detailed route on, with the two fixes above in the hold ECO, followed by the
+ECO's route of every net again.

@@ -335,13 +335,13 @@ sign-off run, which extracts its own parasitics.
      - engine_closure.rst
    * - cluster-12
      - as cluster-10
-     - global route on engine-16's views, with func hold repaired in a session of the fast corner alone;
-       detailed routing stopped in its second pass (2,157 violations at 60%), no routed database
-     - 0.0
-     - 0.0
-     - +8.2 at FF in func, in a session of the fast corner alone
+     - GDS on engine-16's views, with func hold repaired in a session of the fast corner alone; whole
+       sign-off run (SIGNOFF FAIL): grid, clock slew and stale pending rows, DRC and LVS clean
+     - +6.4 (sign-off)
+     - 0.0 (sign-off)
+     - +9.0 at FF in shift and capture, +12.7 in func (sign-off)
      - 0
-     -
-     - 127854
+     - 0
+     - 127900
      - 86%
      - cluster_integration.rst
