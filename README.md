@@ -9,21 +9,23 @@ the SS corner (0.63 V, 100 C).
 
 <img src="runs/engine_layout.png" width="300" alt="Routed engine"> <img src="runs/cluster_layout.png" width="300" alt="Routed cluster">
 
-The left picture is the routed engine. Drawn again from run engine-16, it came out byte for byte the same as
-the one drawn from engine-15. The right one is the routed cluster of run cluster-06, the cluster's last routed layout, made
-before the changes listed below; it is not the present cluster, which has no routed layout yet. Both were drawn by `scripts/layout_picture.tcl`
-(`make picture`). They show the placed cells and the routing, with the supply straps dimmed and the SRAMs,
-engines and sensor labelled.
+The left picture is the routed engine (run engine-16) and the right one the routed cluster (run cluster-12), both
+drawn by `scripts/layout_picture.tcl` (`make picture`). They show the placed cells and the routing, with the
+supply straps dimmed and the SRAMs, engines and sensor labelled. The cluster reads each engine as an abstract, so
+the engines are drawn as outlines.
 
 The engine is signed off: its whole `signoff run` ends SIGNOFF PASS on run engine-15 and again on engine-16,
 which `make layout-engine` built from an empty build folder with the committed files and which gave the same
-figures. The cluster is not signed off. Its last routed layout (cluster-06) was made before its power grid, test
-modes, port buffers and synthesis settings were changed and before the engine was closed. Its new layout
-(cluster-12, on engine-16's views) has reached global routing with no overflow and setup met, and is still to be
-routed. The figures below come from the runs named in each row. engine-16 ran with the engine's scripts and RTL
-of commit `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and cluster-12 with those of
-commit `7f357de`. The older runs were recorded in these commits: engine-13 and cluster-06 in `11926ff`, cluster-07
-and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`. The README's state is that of the commit that carries it.
+figures. The cluster is not signed off. Its layout on engine-16's views (cluster-12) was routed with no violation
+and its whole sign-off run ended SIGNOFF FAIL on two misses: six M3 fill shapes cut off from the grid by the hold
+ECO, and 128 ps of clock slew at TT on 12 register port clock pins. Timing met in every mode, DRC and LVS are
+clean, and the remaining failures were pending rows that no longer failed. Both misses are fixed in the hold ECO,
+and run cluster-13 lays the cluster out again from cluster-12's detailed route with those fixes. engine-16 ran with
+the engine's scripts and RTL of commit `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and
+cluster-12 with the scripts of commit `7f357de` up to detailed routing and of `703c42a` from the hold ECO on (its
+record and sign-off landed in `c9f9c5c`). cluster-13 runs the scripts of `fdb1097` from the hold ECO on. The older runs were recorded in these commits:
+engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`. The
+README's state is that of the commit that carries it.
 
 ## Targets and results
 
@@ -34,22 +36,22 @@ typical-only SRAM views, so it is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, hold +9.6 ps (sign-off) | engine-15, engine-16 |
-| Clock, cluster | 1.111 ns at SS, hold at FF | setup +25.3 ps, func hold clean (sign-off) on the old layout; on the present spine setup met and func hold +8.2 ps at FF in a one-corner estimate after global routing | cluster-06, cluster-12 |
+| Clock, cluster | 1.111 ns at SS, hold at FF | setup +6.4 ps, hold +9.0 ps in every mode, port skew 121 ps (sign-off) | cluster-12 |
 | Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload`, sign-off bench check |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check, `tests/engine` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check, `tests/tables` |
 | Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16 |
-| SLVT share | at most 28% a level | engine 17.5%, cluster 22.3% of the standard cells on the routed layouts | `make check-layout` on engine-13, cluster-06 |
+| SLVT share | at most 28% a level | engine 18.7%, cluster 23.2% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-12 |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
-| Cells, spine | about 17,000 (ceiling 51,000) | 48,692 after synthesis, buffers and ties aside | cluster-07 |
-| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.876 x 358.020 um (cluster-06), 420.012 x 356.940 um (149,919 um2) on the present engine | engine-16, cluster-06, cluster-12 floorplan |
+| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-12 |
+| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-12 |
 | Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-12 |
-| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 0 | engine-16, cluster-06 |
-| Static IR drop | 0.5% engine, 1.5% cluster grid | engine 0.34% (sign-off); cluster 3.5% at sign-off on the old grid, 0.74% at TT and 0.91% at 0.63 V on the placed cluster with the present grid (`make grid-drop`) | engine-16, cluster-06, cluster-08 |
+| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO); cluster 2 M5 spacing markers after 61 passes, 0 after the ECO's route (8 passes), 0 DRC at sign-off | engine-16, cluster-12 |
+| Static IR drop | 0.5% engine, 1.5% cluster grid | engine 0.34% (sign-off); cluster not analysed on cluster-12 (grid in pieces), 0.74% at TT and 0.91% at 0.63 V on the placed cluster with the present grid (`make grid-drop`) | engine-16, cluster-12, cluster-08 |
 | Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS | engine-15, engine-16 |
-| Sign-off, cluster | SIGNOFF PASS | FAIL on the old layout; see Open | cluster-06 |
-| Flat timing, both levels | no miss | on engine-13 and cluster-06, with the port budgets now counted from the spine's own reference: setup -24.6 ps at SS inside the engines (closed in engine-15), hold -38.4 ps at FF from `scan_in[4]` into an engine's first scan flop | `make flat-timing` |
-| Power | | engine 43.3 mW, cluster 193 mW on the workload at TT | engine-16, cluster-06 |
+| Sign-off, cluster | SIGNOFF PASS | FAIL on grid connection and clock slew; see Open | cluster-12 |
+| Flat timing, both levels | no miss | setup +6.4 ps at SS; hold -35.3 ps at FF (-7.6 ps at SS) from `scan_in[6]` into `u_engine1`, 10 endpoints, all into `u_engine1` | `make flat-timing` on engine-16, cluster-12 |
+| Power | | engine 43.3 mW, cluster 190.8 mW on the workload at TT | engine-16, cluster-12 |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` |
 
 ## What is closed and what is open
@@ -72,29 +74,33 @@ Closed:
   reason; the cluster flow repairs hold in `capture` as well as `func`.
 * The cluster's new grid and bump map, port buffers at placement, and synthesis that keeps one register per
   RTL register (`runs/cluster_power_grid.rst`, `runs/cluster_registers_ports.rst`, `runs/cluster_test_modes.rst`).
+* The cluster on engine-16's views, routed (cluster-12): at sign-off setup and hold met in `func`, `shift` and
+  `capture` at every corner, port skew 121 ps, DRC and LVS clean, and the checks of register pairing, macros,
+  port buffers and levels pass. The scan shift simulation passes all 20 chains on the routed engine and cluster,
+  and `make sensor-window` passes at every corner.
 * Hand-off views (`make handoff`), the sensor's early and late views with `make sensor-window` standing in for
   the one end of the CODE window that sign-off cannot time, a cluster abstract that leaves the notch open, the
   scan shift simulation, flat timing, clock skew and the layout check, each with a planted fault.
 
 Open:
 
-* **Cluster sign-off.** The cluster is being laid out again (run cluster-12) on engine-16's views. It reached
-  global routing with no overflow and setup met, and a clock tree session with the fast corner alone now repairs
-  the func hold that the flow's two-corner sessions misread (`runs/cluster_integration.rst`). Its detailed
-  route was stopped in its second pass (2,157 violations at 60%, 68 minutes in) with no routed database, and
-  its ECO, hold ECO and sign-off run are still to come. Every cluster miss of cluster-06 stands in `signoff/pending`
-  with the fix that followed it; none is judged on a routed layout yet.
-* **Flat timing.** The hold miss on `scan_in[4]` into the engines' first scan flops comes from the engine's own
-  `scan_in` budget, which the flat session counts from the spine's reference; it was measured on engine-13 and
-  cluster-06 and not yet on the present layouts. `make check-layout` and `make clock-skew` were last run on
-  engine-13 and cluster-06.
+* **Cluster sign-off.** cluster-12's whole run ended SIGNOFF FAIL on two misses, both fixed in the hold ECO
+  since: six M3 fill shapes of removed via stacks left cut off from VDD and VSS, and 128 ps of clock slew at TT
+  on 12 register port clock pins at the far end of two `reg_clk` leaves. Because the grid was in pieces, the
+  cluster's drop was not analysed. Run cluster-13, the same layout from its detailed route with both fixes, is
+  recorded in `runs/cluster_integration.rst` with how far it got. `signoff/pending` lists each open row with its
+  figure and run; `record` still holds cluster-06's figures until a whole run passes.
+* **Flat timing.** Hold misses by up to 35.3 ps at FF into `u_engine1` alone, whose boundary registers are
+  clocked about 21 ps later than the other engines'. The cluster-level run times the same pins through the
+  engine's Liberty view at +33.9 ps. The cause of that gap is not found yet. `make check-layout` cannot judge the
+  drop of both levels until the cluster's drop is measured.
 * **Release.** `make signoff` has not been run as one command from a clean checkout, and no release note exists.
 * **Weaknesses.** The sensor's CODE window is timed at both ends only by `make sensor-window` (a `tool:` row in
-  `signoff/pending`). The cluster scan shift simulation takes about 23 minutes, so CI runs only the engine's. The
-  two-corner sessions of the cluster flow still misread hold on the sensor domain, and the cluster's ECO stage,
-  which repairs in such a session, has not run on the cluster yet. The hold ECO at the fast corner alone
-  (`flow/scripts/eco_hold.tcl`) that follows it at the cluster has run only as a trial on the engine's ECO
-  database, through its repair and up to the start of its route, and not on the cluster.
+  `signoff/pending`). The cluster scan shift simulation takes about 28 minutes, so CI runs only the engine's. The
+  two-corner sessions of the cluster flow misread hold on the sensor domain. The cluster's ECO therefore leaves
+  hold into `sns_clk` registers to the hold ECO at the fast corner alone, which has no setup view. The hold ECO
+  shortens six M5 supply stripe ends under the notch pins on the routed database, which the grid stage should do
+  itself. Changing the grid stage lays the cluster out again from the grid on.
 
 ## Running it
 
@@ -105,7 +111,7 @@ pytest. `make picture` also needs `xvfb-run`.
 | Command | What it does |
 |---|---|
 | `make -j3 test` | The test command that CI runs: model tests, the table builder unit check, lock, design, bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check and its planted fault, `signoff --early` at both levels, the four-state check, the capture check and the scan shift simulation of the placed engine |
-| `make layout-engine`, `make layout-cluster` | Synthesis and the Tcl stages to GDS (floorplan, macros, pins, grid, scan, placement, clock tree, global and detailed routing, the ECO on the routed database, at the cluster a hold ECO at the fast corner alone, then fill and GDS) |
+| `make layout-engine`, `make layout-cluster` | Synthesis and the Tcl stages to GDS (floorplan, macros, pins, grid, scan, placement, clock tree, global and detailed routing, at the cluster a hold ECO at the fast corner alone, the ECO on the routed database, then fill and GDS) |
 | `make handoff ENGINE_RUN=... CLUSTER_RUN=...` | Both levels to GDS, and the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode of both levels, the engine's port budgets as SDC and CSV, the flat timing reports, the sensor's early and late views, and a manifest naming the runs |
 | `make signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine and the cluster, and the project's own checks: layout targets, flat timing, clock skew, the sensor's CODE window and the scan shift simulation through every chain |
 | `make bumps` | Writes the cluster's bump map for the drop analysis into `signoff/bsd_cluster_bumps.toml` |
