@@ -8,14 +8,14 @@ output combiner, the register block and the thermal sensor. The chip carries eig
 ports is defined in the Macroom-BSD interface specification, and the sizes and budgets are derived in the
 Macroom-BSD cluster specification.
 
-The figures here come from the routed layouts of runs engine-13 and cluster-06, which were made from the RTL at
-freeze. Neither level is signed off yet. What is known to be weak is listed at the end, and you should read it
+The figures here come from the routed layouts of runs engine-16 and cluster-12 unless a figure names another run.
+The engine is signed off and the cluster is not yet. What is known to be weak is listed at the end, and you should read it
 before you plan around a figure.
 
 Views
 =====
 
-Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-13 CLUSTER_RUN=cluster-06``
+Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-12``
 builds both levels to GDS from a clean checkout and collects the views in ``build/handoff/bsd_cluster``,
 ``build/handoff/bsd_engine`` and ``build/handoff/thermal_sensor``, with the flat timing reports in
 ``build/handoff/flat_timing``. You must name the runs that made the two layouts, because the manifest records
@@ -99,8 +99,8 @@ against the budgets.
 Outline and pins
 ================
 
-The cluster is 420.9 x 358.0 um (150,682 um2, run cluster-06). A 48 x 40 um notch at x 186.4 to 234.4 um and
-y 318.0 to 358.0 um is kept free for the front-end parser. The die itself stays rectangular, and the cluster
+The cluster is 420.012 x 356.940 um (149,919 um2, run cluster-12). A 48 x 40 um notch at x 186.006 to 234.006 um
+and y 316.94 to 356.94 um is kept free for the front-end parser. The die itself stays rectangular, and the cluster
 places and routes nothing in the notch. Signals use M1 to M7 inside, and M8 and M9 carry the supplies, whose
 straps stop 1 um short of the notch.
 
@@ -181,8 +181,8 @@ pad at least 0.6 um further south, where it still covers all three straps, or mo
 
 The specification gives each core rail 2% of static drop inside the cluster, 0.5% in each engine and 1.5% in the
 cluster grid (3.2 mV and 9.5 mV at 0.63 V). The chip's bump and package drop comes on top of that. The sign-off
-power check puts one cluster at 193 mW on the workload at TT (run cluster-06) and one engine alone at 43.3 mW
-(run engine-13).
+power check puts one cluster at 190.8 mW on the workload at TT (run cluster-12) and one engine alone at 43.3 mW
+(run engine-16).
 
 Clocks
 ======
@@ -227,23 +227,24 @@ at that same arrival. The measured arrivals of ``clk`` at SS are these.
      - Arrival after the ``clk`` port
      - Run
    * - spine registers
-     - 282 to 549 ps, mean 393 ps
-     - cluster-06, flat clock skew report
+     - 358 to 593 ps, mean 431 ps
+     - cluster-12, flat clock skew report
    * - engine registers
-     - 408 to 577 ps
-     - cluster-06, flat clock skew report
-   * - the 526 port registers in ``shift``
-     - mean 367 ps, latest 885 ps (``sensor_en``)
-     - cluster-06, sign-off
+     - 470 to 591 ps; ``u_engine1`` 508 to 591 ps
+     - cluster-12, flat clock skew report
+   * - the port registers, every mode
+     - within 121 ps of their mean
+     - cluster-12, sign-off
 
-Sign-off allows 500 ps between any port register and that mean. Every port register meets it in ``func``, and
-``sensor_en`` misses it by 18 ps in ``shift``. Inside the cluster the engines' clock pins are fed 82 ps after the
-port (122 ps for ``u_engine3``), because each engine adds a tree of about 348 ps of its own. Each engine's
-boundary registers then come 55 to 147 ps after the spine registers that face them, and the paths across the
-engine boundaries meet setup by 158 ps and hold by 5.8 ps or more (run cluster-06).
+The figures are late arrivals with the 5% derate. Sign-off allows 500 ps between any port register and that mean,
+and every port register meets it in every mode. Each engine adds a tree of its own inside, so its boundary
+registers come 65 to 71 ps after the spine registers that face them, and 102 ps for ``u_engine1``, whose clock
+pin the cluster's tree feeds about 34 ps later than the other three (run cluster-12). Flat timing reads hold
+misses of up to 35 ps at FF into ``u_engine1`` for that reason, which the cluster-level run does not see through
+the engine's Liberty view. This is listed under the known weaknesses below.
 
-Do not take the insertion delay from the cluster's Liberty views. In the SS view of cluster-06 the ``clk`` pin
-has a maximum clock-tree arc of 81 ps and a minimum one of 152 ps, neither of which matches the tree above.
+Do not take the insertion delay from the cluster's Liberty views. The cluster's views carry clock-tree arcs on the ``clk`` pin
+that do not match the tree above (in the SS view of cluster-06, a maximum of 81 ps and a minimum of 152 ps).
 
 Resets
 ======
@@ -313,7 +314,7 @@ and no mode times capture.
 Scan chains
 ===========
 
-The lengths are those stitched for engine-13 and cluster-06. The longest chain takes 42.5 us to load at 10 ns.
+The lengths are those stitched for engine-16 and cluster-12. The longest chain takes 42.5 us to load at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +330,15 @@ The lengths are those stitched for engine-13 and cluster-06. The longest chain t
      - chain *c* (0 to 3) of ``u_engine``\ *e* (0 to 3)
    * - 16
      - ``clk``
-     - 4,251
+     - 4,247
      - core domain, the five sensor-interface flops first
    * - 17
      - ``clk``
-     - 4,251
+     - 4,247
      - core domain
    * - 18
      - ``clk``
-     - 4,249
+     - 4,247
      - core domain
    * - 19
      - ``reg_clk``
@@ -346,9 +347,8 @@ The lengths are those stitched for engine-13 and cluster-06. The longest chain t
 
 No chain ends on the first stage of a synchronizer. ``make scan-shift`` shifts a pseudo-random stream through
 every chain of both levels in Icarus Verilog and compares each ``scan_out`` with the recorded length and
-inversion, as the Scan shift simulation guide describes. The four engine chains pass on the routed engine
-(engine-13), and the twenty cluster chains pass on the placed cluster (cluster-06). The routed cluster has not
-been simulated.
+inversion, as the Scan shift simulation guide describes. The twenty cluster chains, with the engines' chains
+inside them, pass on the routed engine and cluster (engine-16 and cluster-12).
 
 Port budgets
 ============
