@@ -1476,32 +1476,35 @@ Measured figures
      - Measured
    * - engine cells
      - 25,000 (bottom-up 28,000), corrected to about 46,000
-     - 45,984 after synthesis (runs engine-07 to engine-13), 52,534 after the clock tree (run engine-13)
+     - 45,984 after synthesis (runs engine-07 to engine-13), 46,559 with the shadow word select in a flop of its
+       own (run engine-16), 52,534 after the clock tree (run engine-13)
    * - spine cells
      - 17,000 (bottom-up 25,000), corrected to about 48,000
      - 51,964 after synthesis, buffers and ties aside (runs cluster-04 to cluster-06), against the size check's
-       51,000, and 48,258 for the current RTL, not laid out
+       51,000, and 48,701 for the current RTL (run cluster-12)
    * - engine cell area
      - 4,900 um2
      - 6,112.5 um2 after synthesis (run engine-13), 23% more after the clock tree (run engine-09)
    * - engine outline
      - 150 x 152 um
-     - 170.4 x 172.8 um, 29,449 um2 (runs engine-10 to engine-13), 170.0 x 172.3 um, 29,283 um2 (run
-       engine-15)
+     - 170.4 x 172.8 um, 29,449 um2 (runs engine-10 to engine-13), 170.0 x 172.3 um, 29,283 um2 (runs
+       engine-15 and engine-16)
    * - engine utilization
      - 48%
      - 47.2% routed (run engine-13)
    * - cluster die
      - 380 x 314 um
-     - 420.9 x 358.0 um, 150,682 um2 (runs cluster-04 to cluster-06)
+     - 420.9 x 358.0 um, 150,682 um2 (runs cluster-04 to cluster-06), 420.0 x 356.9 um, 149,919 um2 (run
+       cluster-12)
    * - SLVT share per level
      - at most 28%
-     - engine 16.6% (engine-13), cluster 20.6% (cluster-06) after the clock tree, and 17.5% and 22.3% of the
-       standard cells routed
+     - engine 16.6% (engine-13), cluster 20.6% (cluster-06) after the clock tree, and 18.7% and 23.2% of the
+       standard cells routed (engine-16, cluster-12)
    * - WNS and TNS per level
      - 0
      - engine 0 and 0 after global routing (engine-12) and -24.6 ps and -146.9 ps at sign-off (engine-13),
-       cluster -5.2 ps after global routing and +25.3 ps with no TNS at sign-off (cluster-06)
+       cluster -5.2 ps after global routing and +25.3 ps with no TNS at sign-off (cluster-06); engine +57.5 ps
+       (engine-16) and cluster +6.4 ps (cluster-12) at sign-off
    * - symbols per cycle over the workload
      - 3.0
      - 3.381 (testbench run ``workload``, sign-off bench check)
@@ -1515,23 +1518,25 @@ Measured figures
    * - static drop in the cluster grid
      - 1.5% (9.5 mV at 0.63 V)
      - 3.5% on both rails at sign-off (run cluster-06). With the present grid and bump map, 0.74% at 0.70 V
-       and 0.91% at 0.63 V by the flow's own analysis of the placed cluster (run cluster-08)
+       and 0.91% at 0.63 V by the flow's own analysis of the placed cluster (run cluster-08). Not analysed on
+       the routed cluster-12, whose grid the hold ECO had left in pieces
 
 Open items
 ==========
 
-* The spine's synthesized netlist is 51,964 cells, buffers and ties aside, above the size check's 51,000. Loading
-  the dispatcher's queue, beat and word registers and the table builder's output register through clock gates
-  brings it to 48,258 with every bench log unchanged. That change came after the layouts of this revision, so
-  the cluster must be laid out again on it.
+* The spine's synthesized netlist was 51,964 cells, buffers and ties aside, above the size check's 51,000.
+  Loading the dispatcher's queue, beat and word registers and the table builder's output register through clock
+  gates brought it to 48,701 in run cluster-12, which the size check passes.
 * The table builder meets 6,000 cycles only while the engine returns ``tbl_`` credits within a few cycles.
   Slow credits (one every 1 to 40 cycles) bring a maximal header to 5,789 cycles, a margin of 3.5%.
 * The first flop of chain 16 is the falling-edge ``sns_clk`` flop ``sensor_en`` behind ``scan_in[16]``, because
-  the falling-edge flops lead the chain. Sign-off times that port path in ``func`` too, and met it by 8 ps on
-  cluster-06. The flow's sessions hold both corners and read it near -250 ps, because a divided clock gets the
-  slow corner's latency at the fast corner too, so they do not repair it. A session of one corner read -56 ps at
-  FF on the global routes of cluster-09, where the ``sns_clk`` registers come 156 ps after the core registers'
-  mean at SS.
+  the falling-edge flops lead the chain. Sign-off times that port path in ``func`` too. The flow's sessions hold
+  both corners and read it near -250 ps, because a divided clock gets the slow corner's latency at the fast
+  corner too. The clock tree stage and the hold ECO therefore repair hold in a session of the fast corner alone,
+  and sign-off met hold by 9.0 ps or more in every mode on cluster-12.
+* Flat timing of engine-16 and cluster-12 misses hold by up to 35.3 ps at FF into ``u_engine1``, whose clock pin
+  the cluster's tree feeds about 34 ps later than the other engines'. The cluster-level run, which reads the
+  engine by its Liberty view, meets the same pins.
 * In a session of one corner, ``at_mean_arrival`` takes another reference register than in the flow's sessions of
   two. One corner a session read the hold from ``scan_in[17]`` into the first flop of chain 17 at -18 ps at FF on
   the global routes of cluster-09, in every mode, where the flow read it as met.
