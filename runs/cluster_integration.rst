@@ -174,8 +174,12 @@ layout. The project's own checks on engine-16 and cluster-12:
   first scan flop of ``u_engine1``, and -16.2 ps at FF from the dispatcher into ``u_engine1/bs_data_q``, 10
   endpoints, all into ``u_engine1``. The cluster-level sign-off times the same ``u_engine1/scan_in[2]`` pin at
   +33.9 ps through the engine's Liberty view. ``make clock-skew`` puts the boundary registers of ``u_engine1`` 68.9
-  ps after the spine mean at FF, against 45.5 to 48.3 ps for the other three. The cause of the 69 ps gap between
-  the view and the flat netlist was not found in this run.
+  ps after the spine mean at FF, against 45.5 to 48.3 ps for the other three. At the clock tree stage ``u_engine1/clk`` was fed
+  from ``clknet_1_1_0_clk`` at 161.1 ps against a target of 138.6 ps, 76.6 um away, because the feed weighs
+  distance at 0.5 ps a micron. ``u_engine0`` and ``u_engine2`` were fed 10.5 ps late and ``u_engine3`` 12.1 ps early.
+  That accounts for part of the gap between the view and the flat netlist; the rest was not found in this run::
+
+     flow: u_engine1/clk fed from clknet_1_1_0_clk at 161.1 ps for 138.6 ps, 76.6 um away
 * ``make clock-skew``: measured, no bar.
 * ``make sensor-window``: pass at SS, TT and FF, at least 13.32 ns of setup slack and 1.787 ns of hold slack.
 * ``make check-layout``: SLVT, utilization, the sensor keep-out and ``VDD_SNS`` pass; the drop of both levels is
