@@ -446,14 +446,17 @@ and the fast corner and fail if either does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 26 54
 
    * - Target
+     - Script
      - What it reports
    * - ``make flat-timing``
+     - ``scripts/flat_timing.tcl``
      - setup and hold of the flat cluster with the four engine netlists and their parasitics, the worst paths,
        and the paths that cross each engine boundary, ending ``FLAT TIMING PASS`` only with no negative slack
    * - ``make clock-skew``
+     - ``scripts/clock_skew.tcl``
      - the ``clk`` arrival at every register and SRAM clock pin of both levels, and the skew between the spine's
        port registers and each engine's boundary registers
    * - ``make check-layout``
@@ -488,10 +491,8 @@ mean and the reference pin of each clock, and the mean over all registers beside
 shift. On engine-13 and cluster-06 the ``clk`` mean over all registers was 73.9 ps later at SS and 48.4 ps later
 at FF, and the spine's reference pins were those of the cluster's own sign-off run.
 
-Known weaknesses
-================
-
-Every sign-off miss stands with its cause in ``signoff/pending``. The runs' own records add the rest.
+Files read
+----------
 
 .. list-table::
    :header-rows: 1
@@ -612,10 +613,18 @@ script then fails and names the fault.
    * - ``make grid-drop-fault``
      - each rail fed from one strap of one bump, in a copy of the bump map
 
-Open items
-==========
+Known weaknesses
+================
 
-* At-speed capture of the sensor-domain registers is not timed in any mode yet. A capture mode at 10 ns is to be
-  added to the constraints.
-* The cluster is above the specification's size ceiling for its synthesized netlist (51,964 cells against
-  51,000, buffers and ties aside).
+Every sign-off miss stands with its cause in ``signoff/pending``, and the runs' own records add the rest. These
+are the ones that you should plan around.
+
+* The cluster is not signed off. Run cluster-12 failed on six M3 fill shapes cut off from the grid and on 128 ps
+  of clock slew at TT on 12 register port clock pins, both fixed in the flow since, and its drop could not be
+  analysed. Timing, DRC and LVS passed.
+* Flat timing misses hold by up to 35.3 ps at FF into ``u_engine1``, whose clock pin the cluster's tree feeds
+  later than the other engines'. The cluster-level run meets the same pins through the engine's Liberty view, so
+  a chip that times the cluster by its views alone will not see this.
+* The sensor's ``CODE`` window is timed at both ends only by ``make sensor-window``. The sign-off command reads
+  one sensor view a corner.
+* Every timing figure rests on the typical-only SRAM views, so it is an estimate.
