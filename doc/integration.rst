@@ -488,8 +488,8 @@ registers would count too, and because they are clocked later than the spine's, 
 later edge. The script therefore reads the constraints with each ``at_mean_arrival`` call renamed to its own
 ``spine_mean_arrival``, which leaves out every register under ``u_engine0`` to ``u_engine3``. The log gives the
 mean and the reference pin of each clock, and the mean over all registers beside them, so that you can see the
-shift. On engine-13 and cluster-06 the ``clk`` mean over all registers was 73.9 ps later at SS and 48.4 ps later
-at FF, and the spine's reference pins were those of the cluster's own sign-off run.
+shift. On engine-16 and cluster-12 the ``clk`` mean over all registers was 54.8 ps later at SS and 34.8 ps later
+at FF, and the spine's reference pins were those of the cluster's own sign-off run at both corners.
 
 Files read
 ----------
