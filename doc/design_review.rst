@@ -7,8 +7,8 @@ through it step by step. Every fault that could be shown with a failing case is 
 test or run that covers it and the result.
 
 A testbench run is one run of the top-level testbench (``tb/bsd_cluster_tb.sv``, selected with ``+test=``). The
-sign-off bench check runs all twelve of them at both levels, and every one passes in runs engine-13 and
-cluster-06. The engine unit check is ``tests/engine/run_engine_check.sh`` and the table builder unit check is
+sign-off bench check runs all twelve of them at both levels, and every one passes in runs engine-16 and
+cluster-12. The engine unit check is ``tests/engine/run_engine_check.sh`` and the table builder unit check is
 ``tests/tables/run_tables_check.sh``.
 
 Plan review
@@ -101,7 +101,8 @@ Plan review
      - The planned sizes were corrected to the first syntheses, and the spine was reduced twice (section Cell
        counts of the cluster specification).
      - sign-off size check
-     - engine pass (engine-13), spine fail at 51,964 cells against 51,000 (cluster-06)
+     - pass, engine 46,559 cells (engine-16) and spine 48,701 against 51,000 (cluster-12); the spine was 51,964
+       and failed in cluster-06
    * - R11
      - No worked case. A sensor test mux selected by ``scan_en`` would glitch when the shifted-in divider state
        holds ``sns_clk`` high.
@@ -109,7 +110,7 @@ Plan review
      - The mux select is ``test_mode`` alone.
      - scan shift simulation, ``make scan-shift``, which shifts the sensor-domain flops through the mux. No test
        switches ``scan_en`` with ``sns_clk`` high.
-     - pass, 4 engine chains routed (engine-13) and 20 cluster chains placed (cluster-06)
+     - pass, 20 cluster chains with the engines' chains inside them, routed (engine-16 and cluster-12)
 
 The engine outline at 48% with its SRAM columns, the die arithmetic, the pin counts on the notch, south and
 west edges, the two one-cycle loops and SRAM read paths, the input, FIFO and write bandwidth, and the split of
