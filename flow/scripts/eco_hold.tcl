@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Track every edit from here on, so that global routing takes up the new nets
+global_route -start_incremental
+
 # Drive far register clock pins from a buffer of their own
 # Two leaf nets of the reg_clk tree reach about 100 um along the channel between the engines to nine register port
 # registers each, and those clock pins read 128 ps of slew at TT against the sign-off's 60 ps. A buffer at the
@@ -86,7 +89,6 @@ foreach net [$block getNets] {
 # Repair hold
 # Setup is not loaded here, so the margin stays below the ECO's, which repairs the core clock's hold with setup in
 # view.
-global_route -start_incremental
 repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent 1
 
 # Lock every cell that the repair left alone, so that legalization moves only new cells
@@ -177,5 +179,17 @@ foreach supply {VDD VSS} {
 puts "flow: $trimmed supply stripe ends shortened"
 
 # Route the new nets globally, so that the ECO's detailed route has their guides
+# A net without guides is left unrouted by the detailed router, which the ECO finds only an hour later.
 global_route -end_incremental -congestion_report_file $reports/route_congestion_eco_hold.rpt
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco_hold: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
+}
 save_stage eco_hold
