@@ -192,3 +192,16 @@ cluster-13
 
 cluster-13 is cluster-12 from its detailed route on, with the two fixes above in the hold ECO, followed by the
 ECO's route of every net again.
+Its hold ECO moved 9 and 3 register port clock pins onto two new BUFx12 buffers, placed 6 hold buffers and took
+the six stripe ends off with their M3 fill. The ECO then inserted 622 hold buffers, 2 slew buffers and 5 resized
+cells, and routed every net again to no violation in 63 minutes, but stopped on its own check afterwards::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Error: eco_cluster.tcl, 87 eco: nets are left unrouted
+
+The database was not saved. Of 58,529 signal nets in the hold ECO's database, one had no global route:
+``clock_far_net_1``, the net of one new clock buffer. ``insert_buffer`` had made it before the hold ECO called
+``global_route -start_incremental``, so incremental global routing never took it up, and the detailed router
+left it unrouted. The hold ECO now starts incremental global routing before the clock split and stops on any
+signal net without guides. Run again, it ended in 53 seconds with every net guided. The ECO, the finishing stage
+and the sign-off run of cluster-13 did not run in this session.

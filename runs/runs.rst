@@ -345,3 +345,15 @@ sign-off run, which extracts its own parasitics.
      - 127900
      - 86%
      - cluster_integration.rst
+   * - cluster-13
+     - as cluster-10
+     - cluster-12 from its detailed route with the hold ECO's grid and clock fixes; the ECO routed every net
+       to no violation, then stopped on one net without guides; not saved
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - cluster_integration.rst

@@ -20,10 +20,12 @@ figures. The cluster is not signed off. Its layout on engine-16's views (cluster
 and its whole sign-off run ended SIGNOFF FAIL on two misses: six M3 fill shapes cut off from the grid by the hold
 ECO, and 128 ps of clock slew at TT on 12 register port clock pins. Timing met in every mode, DRC and LVS are
 clean, and the remaining failures were pending rows that no longer failed. Both misses are fixed in the hold ECO,
-and run cluster-13 lays the cluster out again from cluster-12's detailed route with those fixes. engine-16 ran with
+and run cluster-13 lays the cluster out again from cluster-12's detailed route with those fixes; its ECO stopped
+on a net without a global route, whose cause is fixed as well, and it has not reached sign-off. engine-16 ran with
 the engine's scripts and RTL of commit `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and
 cluster-12 with the scripts of commit `7f357de` up to detailed routing and of `703c42a` from the hold ECO on (its
-record and sign-off landed in `c9f9c5c`). cluster-13 runs the scripts of `fdb1097` from the hold ECO on. The older runs were recorded in these commits:
+record and sign-off landed in `c9f9c5c`). cluster-13 ran the scripts of `fdb1097` from the hold ECO on, and its
+hold ECO was run again with those of `e100a8d`. The older runs were recorded in these commits:
 engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`. The
 README's state is that of the commit that carries it.
 
@@ -87,8 +89,9 @@ Open:
 * **Cluster sign-off.** cluster-12's whole run ended SIGNOFF FAIL on two misses, both fixed in the hold ECO
   since: six M3 fill shapes of removed via stacks left cut off from VDD and VSS, and 128 ps of clock slew at TT
   on 12 register port clock pins at the far end of two `reg_clk` leaves. Because the grid was in pieces, the
-  cluster's drop was not analysed. Run cluster-13, the same layout from its detailed route with both fixes, is
-  recorded in `runs/cluster_integration.rst` with how far it got. `signoff/pending` lists each open row with its
+  cluster's drop was not analysed. Run cluster-13, the same layout from its detailed route with both fixes, routed
+  every net to no violation in its ECO and then stopped on one new clock net that had no global route; that cause
+  is fixed too, and its ECO, finish and sign-off are the next runs (`runs/cluster_integration.rst`). `signoff/pending` lists each open row with its
   figure and run; `record` still holds cluster-06's figures until a whole run passes.
 * **Flat timing.** Hold misses by up to 35.3 ps at FF into `u_engine1` alone, whose boundary registers are
   clocked about 21 ps later than the other engines'. The cluster-level run times the same pins through the
