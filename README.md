@@ -131,6 +131,6 @@ changes. Build results go to `build/`, which you can point at a cache folder wit
 the table of runs and a record of each run that decided something.
 
 CI (`.ci/run`) installs Icarus Verilog and the Python packages, then calls `make -j3 test`. A run from a clean
-checkout of commit `5e35d06` with an empty HOME took 19 minutes on 15 cores, with the three long parts side by
-side and an engine layout run sharing the machine. A second one, of commit `7f357de`, passed in 17 minutes at
-the lowest scheduling priority beside an engine ECO run of eight threads.
+checkout of commit `767ae4d` with an empty HOME passed in 17 minutes on 15 cores with the machine otherwise idle,
+and one of commit `80b882e` in 21 minutes at the lowest scheduling priority beside a cluster detailed route of
+14 threads.
