@@ -39,9 +39,9 @@ typical-only SRAM views, so it is an estimate.
 |---|---|---|---|
 | Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, hold +9.6 ps (sign-off) | engine-15, engine-16 |
 | Clock, cluster | 1.111 ns at SS, hold at FF | setup +6.4 ps, hold +9.0 ps in every mode, port skew 121 ps (sign-off) | cluster-12 |
-| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload`, sign-off bench check |
-| Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check, `tests/engine` |
-| Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check, `tests/tables` |
+| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-12 |
+| Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
+| Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
 | Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16 |
 | SLVT share | at most 28% a level | engine 18.7%, cluster 23.2% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-12 |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
@@ -54,7 +54,7 @@ typical-only SRAM views, so it is an estimate.
 | Sign-off, cluster | SIGNOFF PASS | FAIL on grid connection and clock slew; see Open | cluster-12 |
 | Flat timing, both levels | no miss | setup +6.4 ps at SS; hold -35.3 ps at FF (-7.6 ps at SS) from `scan_in[6]` into `u_engine1`, 10 endpoints, all into `u_engine1` | `make flat-timing` on engine-16, cluster-12 |
 | Power | | engine 43.3 mW, cluster 190.8 mW on the workload at TT | engine-16, cluster-12 |
-| Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` |
+| Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
 ## What is closed and what is open
 
