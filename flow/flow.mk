@@ -151,7 +151,7 @@ VIEW_INPUTS = $(BUILD)/$(1)/$($(call upper,$(1))_VIEW_STAGE).odb $(PROJECT_ROOT)
 
 define view_rules
 $(BUILD)/$(1)/views/views_$(2).sha: $(call VIEW_INPUTS,$(1)) $(PROJECT_ROOT)/flow/scripts/views.tcl \
-  $(PROJECT_ROOT)/flow/scripts/abstract_notch.tcl FORCE
+  $(PROJECT_ROOT)/flow/scripts/abstract_notch.tcl $(PROJECT_ROOT)/flow/scripts/parasitics.tcl FORCE
 	$$(call write_stamp,views $(2))
 
 $(BUILD)/$(1)/views/bsd_$(1)_$(2).lib: $(BUILD)/$(1)/views/views_$(2).sha
@@ -180,7 +180,7 @@ BUDGET_MODES := $(filter $(ENGINE_MODES),$(CLUSTER_MODES))
 
 define mode_rules
 $(BUILD)/$(1)/views/sdc_$(2).sha: $(call VIEW_INPUTS,$(1)) $(PROJECT_ROOT)/flow/scripts/mode_sdc.tcl \
-  $(PROJECT_ROOT)/flow/scripts/engine_budgets.tcl $(3) FORCE
+  $(PROJECT_ROOT)/flow/scripts/engine_budgets.tcl $(PROJECT_ROOT)/flow/scripts/parasitics.tcl $(3) FORCE
 	$$(call write_stamp,sdc $(2))
 
 $(BUILD)/$(1)/views/bsd_$(1)_$(2).sdc: $(BUILD)/$(1)/views/sdc_$(2).sha

@@ -45,10 +45,10 @@ foreach lib $::flow(LIB_FILES) {
 read_view [require_file "sensor view" $views/thermal_sensor_late_$corner.lib]
 puts "sensor_window: sensor views $views/thermal_sensor_late_$corner.lib and its early view"
 
-# Read the layout and extract its parasitics
+# Read the layout, extract its parasitics and read them back for the timer (parasitics.tcl)
 read_db $database
-source $::flow(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::flow(PLATFORM_DIR)/rcx_patterns.rules
+source flow/scripts/parasitics.tcl
+extract_and_annotate $::flow(PLATFORM_DIR) $reports/parasitics.spef
 set sensors [get_cells -hierarchical -filter "ref_name == thermal_sensor" *]
 if {[llength $sensors] != 1} {
   error "expected one thermal_sensor instance, found [llength $sensors]"

@@ -19,11 +19,13 @@ foreach lib $::flow(LIB_FILES) {
 read_db $build_dir/$stage.odb
 
 # Take parasitics as the views do, so that the port budgets refer to the same register
+source flow/scripts/parasitics.tcl
 source $platform_dir/setRC.tcl
 if {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_and_annotate $platform_dir $out_dir/${design}_$mode.spef.tmp
+  file delete $out_dir/${design}_$mode.spef.tmp
 }
 
 # Read the constraints of the mode with their drivers, and stop on any warning

@@ -22,13 +22,14 @@ foreach lib $::flow(LIB_FILES) {
 read_db $build_dir/$stage.odb
 
 # Take parasitics from the placement estimate before routing, or from extraction of the routed layout
+# Extraction alone annotates no net for the timer, so the SPEF is read back (parasitics.tcl).
+source flow/scripts/parasitics.tcl
 source $platform_dir/setRC.tcl
 set routed [expr {$stage ni {place cts}}]
 if {!$routed} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/${design}_$corner.spef
+  extract_and_annotate $platform_dir $out_dir/${design}_$corner.spef
 }
 
 # Read the constraints without port drivers, which write_timing_model would fold into every arc
