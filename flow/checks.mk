@@ -12,7 +12,7 @@ FLAT_ENV = BUILD_DIR=$(BUILD) FLAT_SOURCE=$(FLAT_SOURCE)
 STA_RUN = $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: flat-timing clock-skew check-layout grid-drop flat-timing-fault clock-skew-fault check-layout-fault \
-  grid-drop-fault flat-timing-reports sensor-window sensor-window-fault
+  grid-drop-fault flat-timing-reports sensor-window sensor-window-fault parasitics-fault
 
 flat-timing:
 	@mkdir -p $(CHECKS_OUT)
@@ -162,3 +162,27 @@ grid-drop-fault:
 	  echo "grid-drop-fault: a grid fed from one bump of each net was not caught"; exit 1; fi
 	grep -E '^grid_drop: (MISS|FAIL)' $(FAULT_OUT)/grid_drop.log
 	grep -q '^grid_drop: MISS  VDD 9 feed points' $(FAULT_OUT)/grid_drop.log
+
+# Time the routed engine with its extraction alone, which annotates no net, as every view did before the read-back
+# parasitics.tcl must stop on it and name the drivers without parasitics.
+PARASITICS_DB_IN ?= $(BUILD)/engine/final/bsd_engine.odb
+define extraction_only
+source $(BUILD)/engine/flow_vars.tcl
+source $(PROJECT_ROOT)/flow/scripts/liberty.tcl
+source $(PROJECT_ROOT)/flow/scripts/parasitics.tcl
+source $$::flow(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $$::flow(LIB_FILES) {
+  read_view $$lib
+}
+read_db $(PARASITICS_DB_IN)
+source $$::flow(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $$::flow(PLATFORM_DIR)/rcx_patterns.rules
+check_annotation
+endef
+parasitics-fault:
+	$(shell mkdir -p $(FAULT_OUT))$(file > $(FAULT_OUT)/extraction_only.tcl,$(extraction_only))
+	if $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) $(FAULT_OUT)/extraction_only.tcl \
+	    > $(FAULT_OUT)/extraction_only.log 2>&1; then \
+	  echo "parasitics-fault: a session timed without parasitics was not caught"; exit 1; fi
+	grep -E '^(\[ERROR|Error).*parasitics:' $(FAULT_OUT)/extraction_only.log | cut -c1-160
+	grep -Eq 'parasitics: [0-9]+ drivers with loads have no parasitics' $(FAULT_OUT)/extraction_only.log
