@@ -205,3 +205,28 @@ The database was not saved. Of 58,529 signal nets in the hold ECO's database, on
 left it unrouted. The hold ECO now starts incremental global routing before the clock split and stops on any
 signal net without guides. Run again, it ended in 53 seconds with every net guided. The ECO, the finishing stage
 and the sign-off run of cluster-13 did not run in this session.
+
+Timing views without parasitics
+-------------------------------
+
+The 69 ps between the flat hold slack into ``u_engine1`` (-35.3 ps) and the cluster-level one through the engine's
+Liberty view (+33.9 ps) came from the views. ``views.tcl`` extracted the routed engine with ``extract_parasitics``
+and wrote the SPEF, but did not read it back; extraction alone annotates no net for the timer, which then times
+every net with its pin loads only. A session on engine-16's finished database at FF, with the same libraries and
+constraints, gives::
+
+   extraction alone:        mean clock arrival 142.1 ps   report_parasitic_annotation: 51922 unannotated drivers
+   SPEF read back:          mean clock arrival 197.8 ps
+   scan_in[2] -> u_mtf/list[495] hold at the engine's port, FF:  -15.5 ps without wires, +7.3 ps with them
+
+So every engine view so far (the clock latency file that the cluster's tree balances against, and each arc of
+the three Liberty files) and the mode SDCs and the sensor-window check were timed without wires. The engine's
+mean clock arrival is 311.3 ps at SS, 239.1 at TT and 197.8 at FF with the wires, against 238.7, 176.8 and 142.1
+written before; the FF hold arc of ``scan_in[2]`` went from 129.2 to 147.4 ps (fall). The engine's sign-off,
+which extracts on its own, is not affected.
+
+``flow/scripts/parasitics.tcl`` now writes the SPEF, reads it back and stops the session if any driver with loads
+is without parasitics (307 drivers without loads, the clock tree's dummy loads and one unused port, have none).
+``views.tcl``, ``mode_sdc.tcl`` and ``scripts/sensor_window.tcl`` use it. ``make parasitics-fault`` times the
+engine on extraction alone and passes only when the check stops on it (51,615 drivers named). Every cluster stage
+reads the engine's views, so the cluster is laid out again from synthesis (cluster-14).
