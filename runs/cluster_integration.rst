@@ -230,3 +230,29 @@ is without parasitics (307 drivers without loads, the clock tree's dummy loads a
 ``views.tcl``, ``mode_sdc.tcl`` and ``scripts/sensor_window.tcl`` use it. ``make parasitics-fault`` times the
 engine on extraction alone and passes only when the check stops on it (51,615 drivers named). Every cluster stage
 reads the engine's views, so the cluster is laid out again from synthesis (cluster-14).
+
+cluster-14
+----------
+
+cluster-14 is the cluster laid out from synthesis on engine-16's views written again with their parasitics read
+back (commit ``1ca0d7a``, with the hold ECO's grid and clock fixes of cluster-13). It ran alone at 14 threads
+from 00:05 to 02:50 UTC.
+
+The engine's latency is now 311.3 ps at SS, so the clock tree stage aimed the engines' clock pins at 67.1 ps,
+where it had aimed them at 138.6 ps on the views without wires. No tree net is that early within reach, so the
+engines are fed late, ``u_engine3`` through the buffer that feeds ``u_engine1``::
+
+   flow: registers' mean clock arrival 398.4 ps
+   flow: u_engine0/clk fed from net4412 at 86.4 ps for 67.1 ps, 67.8 um away
+   flow: u_engine1/clk fed from net4412 at 86.4 ps for 67.1 ps, 178.0 um away
+   flow: u_engine2/clk fed from net4412 at 86.4 ps for 67.1 ps, 75.3 um away
+   flow: u_engine3/clk fed from clknet_macro_2 at 132.4 ps for 67.1 ps, 80.1 um away
+
+Global routing ended with no overflow, WNS -2.71 ps and TNS -3.85 ps in the flow's two-corner session, and one
+slew miss (``u_tables/_1744_/Y``, 456 ps), which the ECO repairs. Detailed routing took 58 minutes at a peak of
+27.1 GB and again left the two M5 markers under the notch pins. The hold ECO moved 2 and 10 register port clock
+pins onto new buffers, inserted 81 hold buffers and shortened the six stripe ends; one engine input stayed 0.08 ps
+short of hold in its fast-corner session. The ECO then read setup met and hold +10.0 ps, repaired 44 slew and 4
+capacitance misses (3 resized, 7 buffers) and inserted 704 hold buffers to its 15 ps margin, most of them on
+spine-to-engine paths, which the corrected views now show, and routed every net again to no violation in 54
+minutes at a peak of 28.7 GB. Cells and macros cover 127,919 um2 (86% of the core).
