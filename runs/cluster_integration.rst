@@ -253,6 +253,6 @@ slew miss (``u_tables/_1744_/Y``, 456 ps), which the ECO repairs. Detailed routi
 27.1 GB and again left the two M5 markers under the notch pins. The hold ECO moved 2 and 10 register port clock
 pins onto new buffers, inserted 81 hold buffers and shortened the six stripe ends; one engine input stayed 0.08 ps
 short of hold in its fast-corner session. The ECO then read setup met and hold +10.0 ps, repaired 44 slew and 4
-capacitance misses (3 resized, 7 buffers) and inserted 704 hold buffers to its 15 ps margin, most of them on
-spine-to-engine paths, which the corrected views now show, and routed every net again to no violation in 54
+capacitance misses (3 resized, 7 buffers) and inserted 704 hold buffers to its 15 ps margin (worst endpoint before
+the repair ``u_engine1/bs_data[32]``; where the rest sit was not counted), and routed every net again to no violation in 54
 minutes at a peak of 28.7 GB. Cells and macros cover 127,919 um2 (86% of the core).
