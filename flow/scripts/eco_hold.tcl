@@ -86,6 +86,87 @@ foreach net [$block getNets] {
   }
 }
 
+# Tie each macro pin that takes a constant from a tie cell of its own beside it
+# Synthesis drives a constant output of a unit, such as the table builder's tbl_addr[7], from one tie cell through a
+# BUFx2, and that net runs to all four engines' pins (45 fF of pin load). It never switches, so the repair leaves
+# it alone, but on cluster-14 the sign-off read 425.5 ps of slew at SS on the buffer's output against 320 ps. A tie
+# cell beside each engine pin drives no long wire. The buffer and the old tie cell go when nothing else uses them.
+proc tie_driver {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  set inst [$output getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master]} {
+    return $inst
+  }
+  if {[regexp {^BUF} $master]} {
+    set input [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    if {$input ne "" && [$input getNet] ne "NULL"} {
+      return [tie_driver_direct [$input getNet]]
+    }
+  }
+  return ""
+}
+proc tie_driver_direct {net} {
+  set output [$net getFirstOutput]
+  if {$output ne "NULL" && [regexp {^TIE(HI|LO)} [[[$output getInst] getMaster] getName]]} {
+    return [$output getInst]
+  }
+  return ""
+}
+set tie_splits 0
+set tie_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set macro_loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+  }]
+  if {![llength $macro_loads]} continue
+  set tie [tie_driver $net]
+  if {$tie eq ""} continue
+  lappend tie_nets [list $net $tie $macro_loads]
+}
+foreach entry $tie_nets {
+  lassign $entry net tie macro_loads
+  set tie_master [$tie getMaster]
+  set tie_pin [lindex [lmap mterm [$tie_master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+  }] 0]
+  set driver [[$net getFirstOutput] getInst]
+  foreach iterm $macro_loads {
+    lassign [$iterm getAvgXY] found x y
+    set new_tie [odb::dbInst_create $block $tie_master tie_split_$tie_splits]
+    set new_net [odb::dbNet_create $block tie_split_net_$tie_splits]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$new_tie findITerm $tie_pin] connect $new_net
+    $new_tie setLocation [expr {int($x)}] [expr {int($y)}]
+    $new_tie setPlacementStatus PLACED
+    incr tie_splits
+  }
+  puts "flow: [$net getName] tied at [llength $macro_loads] macro pins by tie cells of their own"
+  # Take away the buffer and the old tie cell once they drive nothing
+  foreach inst [list $driver $tie] {
+    if {[$inst isDoNotTouch]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set out_net [$output getNet]
+    if {$out_net ne "NULL" && [llength [$out_net getITerms]] + [llength [$out_net getBTerms]] > 1} continue
+    foreach iterm [$inst getITerms] {
+      set old [$iterm getNet]
+      $iterm disconnect
+      if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+puts "flow: $tie_splits macro pins tied by tie cells of their own"
+
 # Repair hold
 # Setup is not loaded here, so the margin stays below the ECO's, which repairs the core clock's hold with setup in
 # view.
