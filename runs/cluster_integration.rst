@@ -256,3 +256,52 @@ short of hold in its fast-corner session. The ECO then read setup met and hold +
 capacitance misses (3 resized, 7 buffers) and inserted 704 hold buffers to its 15 ps margin (worst endpoint before
 the repair ``u_engine1/bs_data[32]``; where the rest sit was not counted), and routed every net again to no violation in 54
 minutes at a peak of 28.7 GB. Cells and macros cover 127,919 um2 (86% of the core).
+
+cluster-14 sign-off
+-------------------
+
+``signoff run signoff/bsd_cluster.toml -j 8 --record`` on cluster-14 took 56 minutes, beside the cluster views,
+the project's checks and the scan shift simulation, and ended SIGNOFF FAIL on one pin::
+
+   FAIL  electrical   16 of 19 items passed, 509 s
+           fail slew/func/SS: 1 pins over; worst u_tables/_1744_/Y 0.4255 ns (at most 0.32)
+   PASS  grid         9 of 9 items passed, 207 s
+   PASS  clocks       27 of 27 items passed, 933 s
+   PASS  ir           3 of 3 items passed, 1131 s
+   PASS  drc          3 of 3 items passed, 3369 s
+   SIGNOFF FAIL bsd_cluster (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them:
+
+* slack: setup +22.2 ps at SS in func; hold +11.8 ps at FF and +30.4 ps at SS in func, +4.0 ps at FF in shift and
+  capture (``rst_n`` into its synchronizer); port skew 20.8 ps on ``clk`` at SS against 55.6 ps;
+* clocks: slew 36.9 ps at TT at most against 60 ps, so the clock split of the hold ECO holds;
+* grid: every supply pin and shape connected, so the fill shapes now go with their via stacks;
+* ir: static drop VDD 0.73%, VSS 1.23%, ``VDD_SNS`` 0.16% against 1.5%;
+* DRC 0 markers, LVS, routing (0 opens, shorts or violations), levels, macros, rtl, gatesim, mutants, power
+  (190.7 mW on the workload at TT) and the goals (die 149,919 um2).
+
+``--record`` wrote the run's 14 figures to ``runs/signoff.csv``; the record check compares nothing in such a run.
+
+The pin over is the output of a BUFx2 that synthesis put between a TIELO and ``tbl_addr[7]`` of all four
+engines, a constant 0, with 45 fF of engine pin load 80 um apart. The repair leaves a constant net alone, since it
+carries no timing, and on cluster-12's placement the same net had met the limit. The hold ECO now ties each
+engine pin that takes a constant from a TIELO of its own in the channel beside it (cluster-15).
+
+The project's checks on engine-16 and cluster-14:
+
+* ``make flat-timing``: FAIL at FF. Setup +22.2 ps and hold +22.0 ps at SS, setup +333.3 ps at FF, but hold
+  -8.3 ps at FF (TNS -87.1 ps) on 43 spine-to-engine endpoints (``u_engine1`` 34, ``u_engine3`` 7, ``u_engine0`` 1,
+  ``u_engine2`` 1), worst ``u_regs/u_core/ctl_abort[13]`` into ``u_engine3/ctl_abort_q[1]``. On cluster-12 it was
+  -35.3 ps. The cluster's ECO repaired hold through the engine's views to 15 ps, so the views still read the
+  worst pins some 23 ps more slack than the flat netlist; that rest is not explained.
+* ``make clock-skew``: the engines' boundary registers arrive 16 to 92 ps after the spine's port registers at FF
+  (``u_engine2`` 15.9, ``u_engine0`` 35.7, ``u_engine1`` 65.2, ``u_engine3`` 91.7) and 18 to 126 ps at SS. The
+  order follows the feeds above: the tree has no net near 67 ps within reach, and ``u_engine3`` hangs behind
+  ``u_engine1``'s feed buffer.
+* ``make check-layout``: PASS, with the drop of both levels 1.578% (engine 0.344%, cluster 1.234%) against 2%,
+  SLVT 18.7% and 23.0%, engine utilization 47.1%.
+* ``make sensor-window``: PASS at SS, TT and FF, now with the parasitics read back (at least 13.30 ns of setup
+  slack and 1.793 ns of hold slack).
+* ``make scan-shift-cluster`` on the finished databases of engine-16 and cluster-14: SCAN SHIFT PASS, 20 of 20
+  chains, in 27 minutes at three jobs.
