@@ -16,18 +16,16 @@ the engines are drawn as outlines.
 
 The engine is signed off: its whole `signoff run` ends SIGNOFF PASS on run engine-15 and again on engine-16,
 which `make layout-engine` built from an empty build folder with the committed files and which gave the same
-figures. The cluster is not signed off. Its layout on engine-16's views (cluster-12) was routed with no violation
-and its whole sign-off run ended SIGNOFF FAIL on two misses: six M3 fill shapes cut off from the grid by the hold
-ECO, and 128 ps of clock slew at TT on 12 register port clock pins. Timing met in every mode, DRC and LVS are
-clean, and the remaining failures were pending rows that no longer failed. Both misses are fixed in the hold ECO,
-and run cluster-13 lays the cluster out again from cluster-12's detailed route with those fixes; its ECO stopped
-on a net without a global route, whose cause is fixed as well, and it has not reached sign-off. engine-16 ran with
-the engine's scripts and RTL of commit `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and
-cluster-12 with the scripts of commit `7f357de` up to detailed routing and of `703c42a` from the hold ECO on (its
-record and sign-off landed in `c9f9c5c`). cluster-13 ran the scripts of `fdb1097` from the hold ECO on, and its
-hold ECO was run again with those of `e100a8d`. The older runs were recorded in these commits:
-engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`. The
-README's state is that of the commit that carries it.
+figures. The cluster is not signed off. Its layout cluster-14, on engine-16's views written again with their
+parasitics (commit `1ca0d7a`), was routed with no violation, and its whole sign-off run ended SIGNOFF FAIL on one
+pin: 425.5 ps of slew at SS on the buffer that carries a constant 0 to `tbl_addr[7]` of the four engines. Every
+other check passed, among them timing in every mode, the grid, clock slew, the static drop, DRC and LVS. The hold
+ECO now ties those engine pins locally (commit `6f1d904`), and run cluster-15 lays the cluster out again from
+cluster-14's detailed route with that fix. engine-16 ran with the engine's scripts and RTL of commit `7b3e942`
+(unchanged since engine-15, whose record landed in `f0a2adc`); its views were written again at `1ca0d7a`. The
+older runs were recorded in these commits: engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in
+`0d136bf`, cluster-10 in `e824bf4`, cluster-12 and cluster-13 in `767ae4d`. The README's state is that of the
+commit that carries it.
 
 ## Targets and results
 
@@ -38,22 +36,22 @@ typical-only SRAM views, so it is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, hold +9.6 ps (sign-off) | engine-15, engine-16 |
-| Clock, cluster | 1.111 ns at SS, hold at FF | setup +6.4 ps, hold +9.0 ps in every mode, port skew 121 ps (sign-off) | cluster-12 |
-| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-12 |
+| Clock, cluster | 1.111 ns at SS, hold at FF | setup +22.2 ps, hold +11.8 ps in func and +4.0 ps in shift and capture, port skew 20.8 ps (sign-off) | cluster-14 |
+| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-14 |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
 | Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16 |
-| SLVT share | at most 28% a level | engine 18.7%, cluster 23.2% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-12 |
+| SLVT share | at most 28% a level | engine 18.7%, cluster 23.0% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-14 |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
-| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-12 |
-| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-12 |
-| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-12 |
-| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO); cluster 2 M5 spacing markers after 61 passes, 0 after the ECO's route (8 passes), 0 DRC at sign-off | engine-16, cluster-12 |
-| Static IR drop | 0.5% engine, 1.5% cluster grid | engine 0.34% (sign-off); cluster not analysed on cluster-12 (grid in pieces), 0.74% at TT and 0.91% at 0.63 V on the placed cluster with the present grid (`make grid-drop`) | engine-16, cluster-12, cluster-08 |
+| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-12, cluster-14 (53,156 cells in all) |
+| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-14 |
+| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-14 |
+| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO); cluster 2 M5 spacing markers after 61 passes, 0 after the ECO's route, 0 DRC at sign-off | engine-16, cluster-14 |
+| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.73%, VSS 1.23%, VDD_SNS 0.16% (sign-off); both levels 1.58% (`make check-layout`) | engine-16, cluster-14 |
 | Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS | engine-15, engine-16 |
-| Sign-off, cluster | SIGNOFF PASS | FAIL on grid connection and clock slew; see Open | cluster-12 |
-| Flat timing, both levels | no miss | setup +6.4 ps at SS; hold -35.3 ps at FF (-7.6 ps at SS) from `scan_in[6]` into `u_engine1`, 10 endpoints, all into `u_engine1` | `make flat-timing` on engine-16, cluster-12 |
-| Power | | engine 43.3 mW, cluster 190.8 mW on the workload at TT | engine-16, cluster-12 |
+| Sign-off, cluster | SIGNOFF PASS | FAIL on one slew pin (a constant net); see Open | cluster-14 |
+| Flat timing, both levels | no miss | setup +22.2 ps at SS; hold +22.0 ps at SS, -8.3 ps at FF on 43 spine-to-engine endpoints | `make flat-timing` on engine-16, cluster-14 |
+| Power | | engine 43.3 mW, cluster 190.7 mW on the workload at TT | engine-16, cluster-14 |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
 ## What is closed and what is open
@@ -76,30 +74,34 @@ Closed:
   reason; the cluster flow repairs hold in `capture` as well as `func`.
 * The cluster's new grid and bump map, port buffers at placement, and synthesis that keeps one register per
   RTL register (`runs/cluster_power_grid.rst`, `runs/cluster_registers_ports.rst`, `runs/cluster_test_modes.rst`).
-* The cluster on engine-16's views, routed (cluster-12): at sign-off setup and hold met in `func`, `shift` and
-  `capture` at every corner, port skew 121 ps, DRC and LVS clean, and the checks of register pairing, macros,
-  port buffers and levels pass. The scan shift simulation passes all 20 chains on the routed engine and cluster,
-  and `make sensor-window` passes at every corner.
+* The cluster on engine-16's views, routed (cluster-14): at sign-off setup and hold met in `func`, `shift` and
+  `capture` at every corner, port skew 20.8 ps, clock slew 36.9 ps, the grid in one piece, static drop VDD 0.73%
+  and VSS 1.23%, DRC and LVS clean, and the checks of register pairing, macros, port buffers and levels pass.
+  `make check-layout` passes (drop of both levels 1.58%), the scan shift simulation passes all 20 chains on the
+  routed engine and cluster, and `make sensor-window` passes at every corner.
+* The timing views, mode constraints and sensor-window session now read their extracted parasitics back
+  (`flow/scripts/parasitics.tcl`, with `make parasitics-fault`). Before, extraction alone left every net without
+  wires for the timer, and the engine's views read its clock latency 73 ps short at SS.
 * Hand-off views (`make handoff`), the sensor's early and late views with `make sensor-window` standing in for
   the one end of the CODE window that sign-off cannot time, a cluster abstract that leaves the notch open, the
   scan shift simulation, flat timing, clock skew and the layout check, each with a planted fault.
 
 Open:
 
-* **Cluster sign-off.** cluster-12's whole run ended SIGNOFF FAIL on two misses, both fixed in the hold ECO
-  since: six M3 fill shapes of removed via stacks left cut off from VDD and VSS, and 128 ps of clock slew at TT
-  on 12 register port clock pins at the far end of two `reg_clk` leaves. Because the grid was in pieces, the
-  cluster's drop was not analysed. Run cluster-13, the same layout from its detailed route with both fixes, routed
-  every net to no violation in its ECO and then stopped on one new clock net that had no global route; that cause
-  is fixed too, and its ECO, finish and sign-off are the next runs (`runs/cluster_integration.rst`). `signoff/pending` lists each open row with its
-  figure and run; `record` still holds cluster-06's figures until a whole run passes.
-* **Flat timing.** Hold misses by up to 35.3 ps at FF into `u_engine1` alone, whose boundary registers are
-  clocked about 21 ps later than the other engines'. The cluster-level run times the same pins through the
-  engine's Liberty view at +33.9 ps. The cause of that gap is not found yet. `make check-layout` cannot judge the
-  drop of both levels until the cluster's drop is measured.
+* **Cluster sign-off.** cluster-14's whole run ended SIGNOFF FAIL on one pin: 425.5 ps of slew at SS against
+  320 ps on `u_tables/_1744_/Y`, a BUFx2 that carries a TIELO's 0 to `tbl_addr[7]` of all four engines. The
+  flow's repair leaves constant nets alone. The hold ECO now gives each such engine pin a tie cell of its own, and
+  cluster-15 (cluster-14 from its detailed route with that change) is the run that should close it
+  (`runs/cluster_integration.rst`). `signoff/pending` lists each open row with its figure and run;
+  `runs/signoff.csv` holds cluster-14's figures.
+* **Flat timing.** Hold misses by up to 8.3 ps at FF on 43 spine-to-engine endpoints (it was 35.3 ps before the
+  views carried their wires). The engines' boundary registers arrive 16 to 92 ps after the spine's port
+  registers at FF, because the clock tree finds no net early enough to feed an engine pin 311 ps ahead of the
+  spine, and `u_engine3` is fed behind `u_engine1`'s feed buffer. The views also read the worst pins about 23 ps
+  longer than the flat netlist; that rest is not explained.
 * **Release.** `make signoff` has not been run as one command from a clean checkout, and no release note exists.
 * **Weaknesses.** The sensor's CODE window is timed at both ends only by `make sensor-window` (a `tool:` row in
-  `signoff/pending`). The cluster scan shift simulation takes about 28 minutes, so CI runs only the engine's. The
+  `signoff/pending`). The cluster scan shift simulation takes about 27 minutes, so CI runs only the engine's. The
   two-corner sessions of the cluster flow misread hold on the sensor domain. The cluster's ECO therefore leaves
   hold into `sns_clk` registers to the hold ECO at the fast corner alone, which has no setup view. The hold ECO
   shortens six M5 supply stripe ends under the notch pins on the routed database, which the grid stage should do
@@ -132,5 +134,4 @@ the table of runs and a record of each run that decided something.
 
 CI (`.ci/run`) installs Icarus Verilog and the Python packages, then calls `make -j3 test`. A run from a clean
 checkout of commit `767ae4d` with an empty HOME passed in 17 minutes on 15 cores with the machine otherwise idle,
-and one of commit `80b882e` in 21 minutes at the lowest scheduling priority beside a cluster detailed route of
-14 threads.
+and one of commit `57251e5` in 18 minutes beside the cluster's clock tree and global routing at 14 threads.
