@@ -357,3 +357,15 @@ sign-off run, which extracts its own parasitics.
      -
      -
      - cluster_integration.rst
+   * - cluster-14
+     - as cluster-10
+     - GDS from synthesis on engine-16's views written with their parasitics read back; whole sign-off run
+       (SIGNOFF FAIL on one slew pin, a constant net); grid, clock slew, drop, DRC and LVS clean
+     - +22.2 (sign-off)
+     - 0.0 (sign-off)
+     - +11.8 at FF in func, +4.0 at FF in shift and capture (sign-off)
+     - 0
+     - 0
+     - 127919
+     - 86%
+     - cluster_integration.rst
