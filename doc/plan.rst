@@ -1368,12 +1368,13 @@ and the engines on a macro tree of their own, clocked well ahead of the register
 off the tree while it is built. Each is then fed through a buffer of its own beside the pin, from the tree net
 whose arrival comes nearest the registers' mean arrival less the macro's own latency and the buffer's delay.
 An SRAM has no latency of its own, so it is clocked with the registers. An engine's registers sit behind its own
-tree (about 348 ps at SS in the clock-tree views that cluster-06 read), so its clock pin is fed from an earlier
-point of the cluster's tree. The port budgets of both levels count from the registers' mean clock arrival, which
-the constraints take from the built tree.
+tree (311.3 ps at SS in engine-16's views, read with their extracted wires), so its clock pin is fed from an
+earlier point of the cluster's tree. The port budgets of both levels count from the registers' mean clock
+arrival, which the constraints take from the built tree.
 
-The cluster's tree in run cluster-06 was built and its pins fed with placement parasitics. The table gives
-its arrivals at SS, at the clock tree stage and then flat on the routed layouts of engine-13 and cluster-06.
+The cluster's tree in run cluster-14 was built and its pins fed with placement parasitics. The table gives its
+arrivals at SS at the clock tree stage, and then flat on the routed layouts of engine-16 and cluster-14
+(``make clock-skew``, late arrival with derates).
 
 .. list-table::
    :header-rows: 1
@@ -1383,31 +1384,32 @@ its arrivals at SS, at the clock tree stage and then flat on the routed layouts 
      - Clock tree stage
      - Flat, routed
    * - spine registers
-     - mean 360.4 ps
-     - 282 to 549 ps, mean 393 ps
+     - mean 398.4 ps
+     - 348.8 to 559.6 ps, mean 428.4 ps
    * - ``u_engine0`` to ``u_engine2`` clock pins
-     - fed from a tree net at 82.4 ps
+     - fed from a tree net at 86.4 ps, for a target of 67.1 ps
      -
    * - ``u_engine3`` clock pin
-     - fed from a tree net at 122.1 ps
+     - fed behind ``u_engine1``'s feed buffer at 132.4 ps
      -
    * - engine registers
      -
-     - 408 to 577 ps
+     - means 452.0 (``u_engine2``) to 560.9 ps (``u_engine3``), each spread over 82.5 ps
    * - sensor clock divider
-     - fed at 238.5 ps, with the ``sns_clk`` registers 95.3 ps behind it
+     - fed at 305.5 ps, with the ``sns_clk`` registers 65.4 ps behind it
      -
    * - sensor ``CLK`` pin
-     - fed at 453.0 ps for a target of 384.6 ps
+     - fed at 495.4 ps for a target of 409.6 ps
      -
    * - staging SRAM
-     - fed at 322.1 ps for a target of 342.7 ps
+     - fed at 362.1 ps for a target of 378.4 ps
      -
 
-To line the engines' registers up with the spine's, their pins would have to be fed 7.5 ps before the clock
-port, so each is fed from an early net within reach. Each engine's boundary registers therefore come 55 to
-147 ps after the spine registers that face them. The paths across the engine boundaries still meet setup by
-158 ps and hold by 5.8 ps or more.
+To line the engines' registers up with the spine's, their pins would have to be fed at 67.1 ps, earlier than any
+tree net within reach, so each is fed from the earliest net that the feed's cost finds. Each engine's boundary
+registers therefore come 18 to 126 ps after the spine's port registers that face them at SS, and 16 to 92 ps at
+FF. The paths across the engine boundaries meet setup by 154.6 ps or more and hold by 22.0 ps or more at SS; hold
+across them misses by up to 8.3 ps at FF in the flat session while the cluster's own sign-off meets it (``runs/cluster_integration.rst``).
 
 Scan chains
 -----------
