@@ -8,14 +8,14 @@ output combiner, the register block and the thermal sensor. The chip carries eig
 ports is defined in the Macroom-BSD interface specification, and the sizes and budgets are derived in the
 Macroom-BSD cluster specification.
 
-The figures here come from the routed layouts of runs engine-16 and cluster-12 unless a figure names another run.
+The figures here come from the routed layouts of runs engine-16 and cluster-14 unless a figure names another run.
 The engine is signed off and the cluster is not yet. What is known to be weak is listed at the end, and you should read it
 before you plan around a figure.
 
 Views
 =====
 
-Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-12``
+Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-14``
 builds both levels to GDS from a clean checkout and collects the views in ``build/handoff/bsd_cluster``,
 ``build/handoff/bsd_engine`` and ``build/handoff/thermal_sensor``, with the flat timing reports in
 ``build/handoff/flat_timing``. You must name the runs that made the two layouts, because the manifest records
@@ -99,7 +99,7 @@ against the budgets.
 Outline and pins
 ================
 
-The cluster is 420.012 x 356.940 um (149,919 um2, run cluster-12). A 48 x 40 um notch at x 186.006 to 234.006 um
+The cluster is 420.012 x 356.940 um (149,919 um2, runs cluster-12 and cluster-14). A 48 x 40 um notch at x 186.006 to 234.006 um
 and y 316.94 to 356.94 um is kept free for the front-end parser. The die itself stays rectangular, and the cluster
 places and routes nothing in the notch. Signals use M1 to M7 inside, and M8 and M9 carry the supplies, whose
 straps stop 1 um short of the notch.
@@ -181,7 +181,7 @@ pad at least 0.6 um further south, where it still covers all three straps, or mo
 
 The specification gives each core rail 2% of static drop inside the cluster, 0.5% in each engine and 1.5% in the
 cluster grid (3.2 mV and 9.5 mV at 0.63 V). The chip's bump and package drop comes on top of that. The sign-off
-power check puts one cluster at 190.8 mW on the workload at TT (run cluster-12) and one engine alone at 43.3 mW
+power check puts one cluster at 190.7 mW on the workload at TT (run cluster-14) and one engine alone at 43.3 mW
 (run engine-16).
 
 Clocks
@@ -227,21 +227,22 @@ at that same arrival. The measured arrivals of ``clk`` at SS are these.
      - Arrival after the ``clk`` port
      - Run
    * - spine registers
-     - 358 to 593 ps, mean 431 ps
-     - cluster-12, flat clock skew report
+     - 349 to 560 ps, mean 428 ps
+     - cluster-14, flat clock skew report
    * - engine registers
-     - 470 to 591 ps; ``u_engine1`` 508 to 591 ps
-     - cluster-12, flat clock skew report
+     - 426 to 617 ps; ``u_engine3`` 535 to 617 ps
+     - cluster-14, flat clock skew report
    * - the port registers, every mode
-     - within 121 ps of their mean
-     - cluster-12, sign-off
+     - within 20.8 ps of their mean at SS
+     - cluster-14, sign-off
 
 The figures are late arrivals with the 5% derate. Sign-off allows 500 ps between any port register and that mean,
-and every port register meets it in every mode. Each engine adds a tree of its own inside, so its boundary
-registers come 65 to 71 ps after the spine registers that face them, and 102 ps for ``u_engine1``, whose clock
-pin the cluster's tree feeds about 34 ps later than the other three (run cluster-12). Flat timing reads hold
-misses of up to 35 ps at FF into ``u_engine1`` for that reason, which the cluster-level run does not see through
-the engine's Liberty view. This is listed under the known weaknesses below.
+and every port register meets it in every mode. Each engine adds a tree of its own inside (311 ps at SS), and
+the cluster's tree has no net early enough to feed an engine pin that far ahead, so the engines' boundary
+registers come 18 to 126 ps after the spine registers that face them at SS: ``u_engine2`` 18, ``u_engine0`` 47,
+``u_engine1`` 87 and ``u_engine3`` 126 ps, the last fed behind ``u_engine1``'s feed buffer (run cluster-14).
+Flat timing reads hold misses of up to 8.3 ps at FF into the engines, which the cluster-level run does not see
+through the engine's Liberty view. This is listed under the known weaknesses below.
 
 Do not take the insertion delay from the cluster's Liberty views. The cluster's views carry clock-tree arcs on the ``clk`` pin
 that do not match the tree above (in the SS view of cluster-06, a maximum of 81 ps and a minimum of 152 ps).
@@ -488,7 +489,7 @@ registers would count too, and because they are clocked later than the spine's, 
 later edge. The script therefore reads the constraints with each ``at_mean_arrival`` call renamed to its own
 ``spine_mean_arrival``, which leaves out every register under ``u_engine0`` to ``u_engine3``. The log gives the
 mean and the reference pin of each clock, and the mean over all registers beside them, so that you can see the
-shift. On engine-16 and cluster-12 the ``clk`` mean over all registers was 54.8 ps later at SS and 34.8 ps later
+shift. On engine-16 and cluster-14 the ``clk`` mean over all registers was 54.4 ps later at SS and 36.6 ps later
 at FF, and the spine's reference pins were those of the cluster's own sign-off run at both corners.
 
 Files read
@@ -619,12 +620,14 @@ Known weaknesses
 Every sign-off miss stands with its cause in ``signoff/pending``, and the runs' own records add the rest. These
 are the ones that you should plan around.
 
-* The cluster is not signed off. Run cluster-12 failed on six M3 fill shapes cut off from the grid and on 128 ps
-  of clock slew at TT on 12 register port clock pins, both fixed in the flow since, and its drop could not be
-  analysed. Timing, DRC and LVS passed.
-* Flat timing misses hold by up to 35.3 ps at FF into ``u_engine1``, whose clock pin the cluster's tree feeds
-  later than the other engines'. The cluster-level run meets the same pins through the engine's Liberty view, so
-  a chip that times the cluster by its views alone will not see this.
+* The cluster is not signed off. Run cluster-14 failed on one pin: 425.5 ps of slew at SS on the buffer that
+  carries a constant 0 to ``tbl_addr[7]`` of the four engines, fixed in the flow since. Timing, the grid, the
+  drop, DRC and LVS passed.
+* Flat timing misses hold by up to 8.3 ps at FF on 43 paths into the engines, whose clock pins the cluster's tree
+  feeds late. The cluster-level run meets the same pins through the engine's Liberty view, so a chip that times
+  the cluster by its views alone will not see this.
+* Up to and including cluster-12, the engine's timing views were written without the extracted wires read back
+  and read its clock latency 73 ps short at SS. Views from before commit ``1ca0d7a`` must not be used.
 * The sensor's ``CODE`` window is timed at both ends only by ``make sensor-window``. The sign-off command reads
   one sensor view a corner.
 * Every timing figure rests on the typical-only SRAM views, so it is an estimate.
