@@ -305,3 +305,16 @@ The project's checks on engine-16 and cluster-14:
   slack and 1.793 ns of hold slack).
 * ``make scan-shift-cluster`` on the finished databases of engine-16 and cluster-14: SCAN SHIFT PASS, 20 of 20
   chains, in 27 minutes at three jobs.
+
+cluster-15
+----------
+
+cluster-15 is cluster-14 from its detailed route on, with the hold ECO of commit ``6f1d904``. The hold ECO found
+the one constant net with engine loads and tied its four pins::
+
+   flow: tbl_addr\[7\] tied at 4 macro pins by tie cells of their own
+   flow: 87 new or resized cells
+
+The ECO then repaired as on cluster-14 (7 slew buffers, 3 resized cells, 704 hold buffers) and routed every net
+again in 8 passes to no violation in 62 minutes at a peak of 29.4 GB, beside nothing else but the tail of
+cluster-14's sign-off. Cells and macros cover 127,919 um2 (86% of the core).
