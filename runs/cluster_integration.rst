@@ -316,5 +316,5 @@ the one constant net with engine loads and tied its four pins::
    flow: 87 new or resized cells
 
 The ECO then repaired as on cluster-14 (7 slew buffers, 3 resized cells, 704 hold buffers) and routed every net
-again in 8 passes to no violation in 62 minutes at a peak of 29.4 GB, beside nothing else but the tail of
-cluster-14's sign-off. Cells and macros cover 127,919 um2 (86% of the core).
+again in 8 passes to no violation in 62 minutes at a peak of 29.4 GB, beside the end of cluster-14's
+sign-off run and its checks. Cells and macros cover 127,919 um2 (86% of the core).
