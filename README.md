@@ -9,7 +9,7 @@ the SS corner (0.63 V, 100 C).
 
 <img src="runs/engine_layout.png" width="300" alt="Routed engine"> <img src="runs/cluster_layout.png" width="300" alt="Routed cluster">
 
-The left picture is the routed engine (run engine-16) and the right one the routed cluster (run cluster-12), both
+The left picture is the routed engine (run engine-16) and the right one the routed cluster (run cluster-15), both
 drawn by `scripts/layout_picture.tcl` (`make picture`). They show the placed cells and the routing, with the
 supply straps dimmed and the SRAMs, engines and sensor labelled. The cluster reads each engine as an abstract, so
 the engines are drawn as outlines.
