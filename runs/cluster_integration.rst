@@ -318,3 +318,21 @@ the one constant net with engine loads and tied its four pins::
 The ECO then repaired as on cluster-14 (7 slew buffers, 3 resized cells, 704 hold buffers) and routed every net
 again in 8 passes to no violation in 62 minutes at a peak of 29.4 GB, beside the end of cluster-14's
 sign-off run and its checks. Cells and macros cover 127,919 um2 (86% of the core).
+
+cluster-15 sign-off
+-------------------
+
+``signoff run signoff/bsd_cluster.toml -j 14 --record`` on cluster-15 took 37 minutes (the CI trial of ``a6fb238``
+ran beside it at the lowest priority) and ended SIGNOFF PASS::
+
+   PASS  electrical   19 of 19 items passed, 695 s
+   PASS  slack        54 of 54 items passed, 700 s
+   PASS  drc          3 of 3 items passed, 2219 s
+   SIGNOFF PASS bsd_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +22.6 ps at SS in func; hold +11.9 ps at FF in func and +3.6 ps at FF in shift and capture (``rst_n`` into
+its synchronizer); port skew 21.1 ps on ``clk`` at SS; clock slew 36.1 ps at TT; worst slew 309.3 ps at SS against
+320 ps; static drop VDD 0.73%, VSS 1.23%, ``VDD_SNS`` 0.16%; DRC 0; power 190.7 mW. ``--record`` wrote its 14
+figures to ``runs/signoff.csv``. ``make check-layout`` then passed on engine-16 and cluster-15 (drop of both levels
+1.578%, SLVT 18.7% and 23.0%, engine utilization 47.1%, the sensor keep-out and ``VDD_SNS``). Flat timing, the
+cluster's views and the scan shift simulation were not run on cluster-15 in this session.

@@ -369,3 +369,15 @@ sign-off run, which extracts its own parasitics.
      - 127919
      - 86%
      - cluster_integration.rst
+   * - cluster-15
+     - as cluster-10
+     - cluster-14 from its detailed route with each constant engine pin tied locally; whole sign-off run
+       SIGNOFF PASS
+     - +22.6 (sign-off)
+     - 0.0 (sign-off)
+     - +11.9 at FF in func, +3.6 at FF in shift and capture (sign-off)
+     - 0
+     - 0
+     - 127919
+     - 86%
+     - cluster_integration.rst

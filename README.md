@@ -14,18 +14,16 @@ drawn by `scripts/layout_picture.tcl` (`make picture`). They show the placed cel
 supply straps dimmed and the SRAMs, engines and sensor labelled. The cluster reads each engine as an abstract, so
 the engines are drawn as outlines.
 
-The engine is signed off: its whole `signoff run` ends SIGNOFF PASS on run engine-15 and again on engine-16,
-which `make layout-engine` built from an empty build folder with the committed files and which gave the same
-figures. The cluster is not signed off. Its layout cluster-14, on engine-16's views written again with their
-parasitics (commit `1ca0d7a`), was routed with no violation, and its whole sign-off run ended SIGNOFF FAIL on one
-pin: 425.5 ps of slew at SS on the buffer that carries a constant 0 to `tbl_addr[7]` of the four engines. Every
-other check passed, among them timing in every mode, the grid, clock slew, the static drop, DRC and LVS. The hold
-ECO now ties those engine pins locally (commit `6f1d904`), and run cluster-15 lays the cluster out again from
-cluster-14's detailed route with that fix. engine-16 ran with the engine's scripts and RTL of commit `7b3e942`
-(unchanged since engine-15, whose record landed in `f0a2adc`); its views were written again at `1ca0d7a`. The
-older runs were recorded in these commits: engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in
-`0d136bf`, cluster-10 in `e824bf4`, cluster-12 and cluster-13 in `767ae4d`. The README's state is that of the
-commit that carries it.
+Both levels are signed off. The engine's whole `signoff run` ends SIGNOFF PASS on run engine-15 and again on
+engine-16, which `make layout-engine` built from an empty build folder with the committed files. The cluster's
+ends SIGNOFF PASS on run cluster-15 (29 checks passed, 37 minutes), laid out by `make layout-cluster` on
+engine-16's views. Flat timing across both levels still misses hold at FF by up to 8.3 ps, and the release run of
+`make signoff` from a clean checkout has not been made; see Open. engine-16 ran with the engine's scripts and RTL
+of commit `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`); its views were written again
+with their parasitics at `1ca0d7a`. cluster-14 ran the scripts of `1ca0d7a` from synthesis, and cluster-15 is
+cluster-14 from its detailed route with the hold ECO of `6f1d904`. The older runs were recorded in these commits:
+engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`, cluster-12
+and cluster-13 in `767ae4d`. The README's state is that of the commit that carries it.
 
 ## Targets and results
 
@@ -36,22 +34,22 @@ typical-only SRAM views, so it is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, hold +9.6 ps (sign-off) | engine-15, engine-16 |
-| Clock, cluster | 1.111 ns at SS, hold at FF | setup +22.2 ps, hold +11.8 ps in func and +4.0 ps in shift and capture, port skew 20.8 ps (sign-off) | cluster-14 |
-| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-14 |
+| Clock, cluster | 1.111 ns at SS, hold at FF | setup +22.6 ps, hold +11.9 ps in func and +3.6 ps in shift and capture, port skew 21.1 ps (sign-off) | cluster-15 |
+| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-15 |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
 | Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16 |
-| SLVT share | at most 28% a level | engine 18.7%, cluster 23.0% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-14 |
+| SLVT share | at most 28% a level | engine 18.7%, cluster 23.0% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-15 |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
-| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-12, cluster-14 (53,156 cells in all) |
-| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-14 |
-| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-14 |
-| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO); cluster 2 M5 spacing markers after 61 passes, 0 after the ECO's route, 0 DRC at sign-off | engine-16, cluster-14 |
-| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.73%, VSS 1.23%, VDD_SNS 0.16% (sign-off); both levels 1.58% (`make check-layout`) | engine-16, cluster-14 |
+| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-15 (53,156 cells in all) |
+| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-15 |
+| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-14 (cluster-15 reuses its routes) |
+| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO); cluster 2 M5 spacing markers after 61 passes, 0 after the ECO's route (8 passes), 0 DRC at sign-off | engine-16, cluster-15 |
+| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.73%, VSS 1.23%, VDD_SNS 0.16% (sign-off); both levels 1.58% (`make check-layout`) | engine-16, cluster-15 |
 | Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS | engine-15, engine-16 |
-| Sign-off, cluster | SIGNOFF PASS | FAIL on one slew pin (a constant net); see Open | cluster-14 |
-| Flat timing, both levels | no miss | setup +22.2 ps at SS; hold +22.0 ps at SS, -8.3 ps at FF on 43 spine-to-engine endpoints | `make flat-timing` on engine-16, cluster-14 |
-| Power | | engine 43.3 mW, cluster 190.7 mW on the workload at TT | engine-16, cluster-14 |
+| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS | cluster-15 |
+| Flat timing, both levels | no miss | setup +22.2 ps at SS; hold +22.0 ps at SS, -8.3 ps at FF on 43 spine-to-engine endpoints (not yet run on cluster-15) | `make flat-timing` on engine-16, cluster-14 |
+| Power | | engine 43.3 mW, cluster 190.7 mW on the workload at TT | engine-16, cluster-15 |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
 ## What is closed and what is open
@@ -74,11 +72,12 @@ Closed:
   reason; the cluster flow repairs hold in `capture` as well as `func`.
 * The cluster's new grid and bump map, port buffers at placement, and synthesis that keeps one register per
   RTL register (`runs/cluster_power_grid.rst`, `runs/cluster_registers_ports.rst`, `runs/cluster_test_modes.rst`).
-* The cluster on engine-16's views, routed (cluster-14): at sign-off setup and hold met in `func`, `shift` and
-  `capture` at every corner, port skew 20.8 ps, clock slew 36.9 ps, the grid in one piece, static drop VDD 0.73%
-  and VSS 1.23%, DRC and LVS clean, and the checks of register pairing, macros, port buffers and levels pass.
-  `make check-layout` passes (drop of both levels 1.58%), the scan shift simulation passes all 20 chains on the
-  routed engine and cluster, and `make sensor-window` passes at every corner.
+* **The cluster**: signed off on cluster-15 (`runs/cluster_integration.rst`): setup and hold met in `func`,
+  `shift` and `capture` at every corner, port skew 21.1 ps, clock slew 36.1 ps, no slew or capacitance miss, the
+  grid in one piece, static drop VDD 0.73% and VSS 1.23%, DRC and LVS clean, register pairing, macros, port
+  buffers, levels and goals pass. `make check-layout` passes on it (drop of both levels 1.58%). On cluster-14,
+  whose layout differs only by four tie cells and the ECO's route, the scan shift simulation passes all 20 chains
+  and `make sensor-window` passes at every corner.
 * The timing views, mode constraints and sensor-window session now read their extracted parasitics back
   (`flow/scripts/parasitics.tcl`, with `make parasitics-fault`). Before, extraction alone left every net without
   wires for the timer, and the engine's views read its clock latency 73 ps short at SS.
@@ -88,18 +87,15 @@ Closed:
 
 Open:
 
-* **Cluster sign-off.** cluster-14's whole run ended SIGNOFF FAIL on one pin: 425.5 ps of slew at SS against
-  320 ps on `u_tables/_1744_/Y`, a BUFx2 that carries a TIELO's 0 to `tbl_addr[7]` of all four engines. The
-  flow's repair leaves constant nets alone. The hold ECO now gives each such engine pin a tie cell of its own, and
-  cluster-15 (cluster-14 from its detailed route with that change) is the run that should close it
-  (`runs/cluster_integration.rst`). `signoff/pending` lists each open row with its figure and run;
-  `runs/signoff.csv` holds cluster-14's figures.
-* **Flat timing.** Hold misses by up to 8.3 ps at FF on 43 spine-to-engine endpoints (it was 35.3 ps before the
-  views carried their wires). The engines' boundary registers arrive 16 to 92 ps after the spine's port
+* **Flat timing.** On engine-16 and cluster-14, hold misses by up to 8.3 ps at FF on 43 spine-to-engine endpoints
+  (35.3 ps before the views carried their wires). The engines' boundary registers arrive 16 to 92 ps after the spine's port
   registers at FF, because the clock tree finds no net early enough to feed an engine pin 311 ps ahead of the
   spine, and `u_engine3` is fed behind `u_engine1`'s feed buffer. The views also read the worst pins about 23 ps
   longer than the flat netlist; that rest is not explained.
 * **Release.** `make signoff` has not been run as one command from a clean checkout, and no release note exists.
+  From an empty build folder it lays out both levels (about 2 h 45 min for the engine and 3 h for the cluster)
+  before about 1 h 30 min of sign-off runs and checks. Flat timing, the cluster views and the scan shift
+  simulation have not been run on cluster-15 yet.
 * **Weaknesses.** The sensor's CODE window is timed at both ends only by `make sensor-window` (a `tool:` row in
   `signoff/pending`). The cluster scan shift simulation takes about 27 minutes, so CI runs only the engine's. The
   two-corner sessions of the cluster flow misread hold on the sensor domain. The cluster's ECO therefore leaves
@@ -134,4 +130,5 @@ the table of runs and a record of each run that decided something.
 
 CI (`.ci/run`) installs Icarus Verilog and the Python packages, then calls `make -j3 test`. A run from a clean
 checkout of commit `767ae4d` with an empty HOME passed in 17 minutes on 15 cores with the machine otherwise idle,
-and one of commit `57251e5` in 18 minutes beside the cluster's clock tree and global routing at 14 threads.
+one of commit `57251e5` in 18 minutes beside the cluster's clock tree and global routing at 14 threads, and one of
+commit `a6fb238` in 20 minutes at the lowest priority beside a cluster sign-off run at 14 jobs.
