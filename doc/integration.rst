@@ -9,6 +9,7 @@ ports is defined in the Macroom-BSD interface specification, and the sizes and b
 Macroom-BSD cluster specification.
 
 The figures here come from the routed layouts of runs engine-16 and cluster-14 unless a figure names another run.
+The cluster's sign-off run is that of cluster-15, which is cluster-14 with four tie cells added and routed again.
 The engine is signed off and the cluster is not yet. What is known to be weak is listed at the end, and you should read it
 before you plan around a figure.
 
@@ -620,9 +621,8 @@ Known weaknesses
 Every sign-off miss stands with its cause in ``signoff/pending``, and the runs' own records add the rest. These
 are the ones that you should plan around.
 
-* The cluster is not signed off. Run cluster-14 failed on one pin: 425.5 ps of slew at SS on the buffer that
-  carries a constant 0 to ``tbl_addr[7]`` of the four engines, fixed in the flow since. Timing, the grid, the
-  drop, DRC and LVS passed.
+* The cluster signs off on run cluster-15. Its flat timing with the engines, its own views and the scan shift
+  simulation were last run on cluster-14, which differs by four tie cells and the ECO's route.
 * Flat timing misses hold by up to 8.3 ps at FF on 43 paths into the engines, whose clock pins the cluster's tree
   feeds late. The cluster-level run meets the same pins through the engine's Liberty view, so a chip that times
   the cluster by its views alone will not see this.
