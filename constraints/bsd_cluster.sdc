@@ -50,6 +50,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_sensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_sensor]
 
+# Scale the engines' hold checks by 1.10
+# write_timing_model sets the derates aside, so an engine view's hold constraint is its clock latency less its
+# input path without on-chip variation. Derated, the requirement grows by 5% of their sum, 12.9 ps at FF on
+# ctl_abort[1] (latency 198.4 ps, input path 59.0 ps, constraint 144.9 ps). Scaling the constraint by 1.10 covers
+# every pin whose input path is under a third of the latency, and a longer input path leaves that much more slack.
+# The flat session reads the engines as netlists and matches no view here.
+set engine_views [get_lib_cells -quiet */bsd_engine]
+if {[llength $engine_views]} {
+  set_timing_derate -cell_check -early 1.10 $engine_views
+}
+
 # Hold the test controls for the mode
 # test_mode alone selects the sensor domain's test clock.
 if {$mode eq "func"} {

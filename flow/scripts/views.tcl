@@ -36,7 +36,26 @@ if {!$routed} {
 # The port budgets then refer to the registers' mean clock arrival on the extracted tree.
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built [expr {$stage ne "place"}]
-read_sdc constraints/bsd_$level.sdc
+
+# Leave out the input port loads
+# The constraints load each input with 10 fF for the wire outside the level. write_timing_model adds that load to
+# the input pin's capacitance, and set_load 0 afterwards does not take it back, so every engine pin carried 10 fF
+# too much in the cluster (10.8 fF against 0.8 fF at ctl_abort[1]). The level above has its own wires, so this
+# session reads a copy of the constraints without that line.
+set sdc_channel [open constraints/bsd_$level.sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {[regsub -all -line {^set_load \S+ \[all_inputs\]$} $sdc_text {} sdc_text] != 1} {
+  error "views: constraints/bsd_$level.sdc has no single input load line to leave out"
+}
+set sdc_channel [file tempfile view_sdc bsd_${level}_view.sdc]
+puts -nonewline $sdc_channel $sdc_text
+close $sdc_channel
+try {
+  read_sdc $view_sdc
+} finally {
+  file delete $view_sdc
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
