@@ -133,6 +133,16 @@ foreach engine $engines {
 read_spef $cluster_spef
 puts "$::tag: read the parasitics ([elapsed])"
 
+# Read the nets that cross an engine pin again as whole nets
+# OpenSTA keys a net's parasitics on its top-level net, so the wire inside an engine from its pin to the first
+# cells would otherwise have none, which makes data into an engine and the engine's own clock arrive early.
+source scripts/stitch_spef.tcl
+set reports [setting FLAT_REPORTS $build/flat/$corner]
+file mkdir $reports
+set joined [stitch_boundary_nets $cluster_spef $engine_spef $engines $reports/boundary.spef]
+read_spef $reports/boundary.spef
+puts "$::tag: read $joined engine pins joined to their cluster nets ([elapsed])"
+
 # Refer the port budgets to the spine's registers
 # at_mean_arrival would rank the engines' registers too, which are clocked later than the spine's. The cluster's
 # own run reads the engines as macros and leaves them out, so this procedure leaves them out as well.
@@ -232,11 +242,7 @@ if {$::tag ne "flat_timing"} {
   return
 }
 
-# Check that every loaded net has parasitics
-# OpenSTA keys a net's parasitics on its top-level net, so the engine side of a net that enters an engine
-# (from the engine pin to its first cells) is not annotated. Those loads still count with their pin capacitance.
-set reports [setting FLAT_REPORTS $build/flat/$corner]
-file mkdir $reports
+# Check that every loaded net has parasitics, the engines' side of their pins too
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set unannotated {}
 set partial 0
@@ -276,6 +282,9 @@ puts "$::tag: parasitics: [llength $unannotated] drivers without them, [llength 
 puts "$::tag: parasitics: $partial drivers miss some of their loads, $partial_boundary of those loads inside engines"
 if {[llength $loaded]} {
   error "loaded nets without parasitics: [lrange $loaded 0 9] (see $reports/annotation.rpt)"
+}
+if {$partial_boundary} {
+  error "$partial_boundary loads inside the engines have no parasitics on their cluster nets (see $reports/annotation.rpt)"
 }
 
 # Format a slack in ps, or the reason that there is none
