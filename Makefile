@@ -88,18 +88,40 @@ capture-check-fault:
 test ci: test-model tables-check bench-engine bench-cluster flow-ci early-engine early-cluster fourstate capture-check \
   scan-shift-engine
 
-# Every level to GDS, then the sign-off command on each, engine first, and the project's own checks
-# A run that misses a check still goes on to the next, and the target fails at the end.
-signoff: handoff
+# Every level to GDS, then the sign-off command on each and the project's own checks
+# Each part writes its exit status and only the last step fails, so one miss does not stop the rest. The engine's
+# sign-off needs the engine alone, so make -j2 signoff runs it while the cluster is laid out, and the checks run
+# beside the cluster's sign-off. Flat timing is read from the reports that the hand-off keeps.
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+.PHONY: signoff-engine signoff-cluster signoff-checks
+signoff-engine: $(BUILD)/engine/final/bsd_engine.gds
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/bsd_engine.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/engine
+
+signoff-cluster: handoff
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/bsd_cluster.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/cluster
+
+signoff-checks: handoff
+	@mkdir -p $(SIGNOFF_STATUS)
 	@status=0; \
-	for level in engine cluster; do \
-	  $(SIGNOFF) run signoff/bsd_$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	for corner in slow fast; do \
+	  grep -H '^FLAT TIMING' $(CHECKS_OUT)/flat/$$corner/flat_timing.log; \
+	  grep -q '^FLAT TIMING PASS$$' $(CHECKS_OUT)/flat/$$corner/flat_timing.log || status=1; \
 	done; \
-	for check in check-layout flat-timing clock-skew sensor-window; do \
+	for check in check-layout clock-skew sensor-window; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ENGINE_DB=$(BUILD)/engine/final/bsd_engine.odb \
 	  SCAN_CLUSTER_DB=$(BUILD)/cluster/final/bsd_cluster.odb || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/checks
+
+signoff: signoff-engine signoff-cluster signoff-checks
+	@status=0; \
+	for part in engine cluster checks; do \
+	  echo "signoff: $$part exit status $$(cat $(SIGNOFF_STATUS)/$$part)"; \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -174,9 +174,9 @@ A second review worked six cases through the revised plan. Each settled rule is 
      - medium
      - A clock gate on the test branch of the sensor clock mux, enabled by TEST_CTRL[0], passes capture pulses to
        the sensor domain only in slow capture; the ``capture`` mode times that domain at 10 ns.
-     - ``make capture-check`` (at-speed, slow and shift pulses, with four planted faults); the ``capture`` mode
-       has not yet been timed on a routed layout
-     - test passes; timing open
+     - ``make capture-check`` (at-speed, slow and shift pulses, with four planted faults), and the sign-off's
+       slack check in ``capture`` at SS and FF on the routed cluster
+     - test passes; capture setup +667 ps at SS and hold +3.6 ps at FF (cluster-15 sign-off)
 
 The top-level run ``returns`` also goes back to slots whose lists are in the shadow, but the restore is then
 chosen in the cycle in which the shadow's last word is written back. It exercises the bypass path and never a

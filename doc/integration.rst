@@ -21,8 +21,15 @@ builds both levels to GDS from a clean checkout and collects the views in ``buil
 ``build/handoff/bsd_engine`` and ``build/handoff/thermal_sensor``, with the flat timing reports in
 ``build/handoff/flat_timing``. You must name the runs that made the two layouts, because the manifest records
 them. The Liberty views are written one corner to a session, from the routed layout with extracted parasitics and
-from constraints without port drivers, because ``write_timing_model`` would otherwise fold the driver into every
-arc. The SDC of each mode is written from the full constraints, drivers included, with every clock propagated.
+from constraints without port drivers or input loads, because ``write_timing_model`` would otherwise fold the
+driver into every arc and the 10 fF input load into every input pin's capacitance. The SDC of each mode is written
+from the full constraints, drivers included, with every clock propagated.
+
+``write_timing_model`` also sets the derates aside, so a view's setup and hold constraints carry no on-chip
+variation of the paths inside the level. The cluster scales the engine views' hold constraints by 1.10 for this
+(``set_timing_derate -cell_check -early 1.10`` on the ``bsd_engine`` cell), which covers the 5% derates on both the
+engine's clock latency and its input paths wherever an input path is shorter than a third of the latency. Apply
+the same to the cluster's views at the chip, or time the cluster through its netlist and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +525,11 @@ of each corner (``build/checks/flat/CORNER``) whatever the verdict, and fails on
 one.
 
 The run also stops when a loaded net has no parasitics, since that means that a SPEF does not belong to its
-netlist. Note that OpenSTA keeps the parasitics of a net that enters an engine on its cluster part only. The wire
-inside the engine, from the engine pin to its first cell, is therefore not annotated, although those cells still
-load the net with their pin capacitance. The script counts the loads that this affects.
+netlist. OpenSTA keeps one parasitic network a net, on its top-level name, so the wire inside an engine from an
+engine pin to its first cells would have none. ``scripts/stitch_spef.tcl`` therefore writes each cluster net that
+reaches an engine pin as one net, the cluster's wire joined at the pin to the engine's port net, into
+``boundary.spef`` in the report folder, and the session reads it after the other SPEFs. Coupling capacitance is
+written to ground, as OpenSTA uses it. The run stops if any load inside an engine is still without parasitics.
 
 Clock skew
 ----------

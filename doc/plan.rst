@@ -1198,6 +1198,13 @@ the spine. Every engine port has a flop on both sides, and neither side has logi
 clock tree balances the spine's port flops against the engines' internal clock latency, taken from their
 timing views.
 
+The engine's timing views carry no derates, because ``write_timing_model`` sets them aside. A hold constraint
+in the view is therefore L - d + h, with L the engine's clock latency to the flop, d the input path from the pin
+and h the flop's hold time, while the derated engine needs 0.05 (L + d) more. The cluster scales the engine
+views' hold constraints by 1.10, which adds 0.10 (L - d + h) and so covers every pin with d below L / 3, 66 ps at
+FF, where L is about 198 ps. A longer input path leaves its pin that much more slack. The setup constraints are
+not scaled, because the boundary keeps more than 150 ps of setup slack.
+
 Power and IR drop
 -----------------
 

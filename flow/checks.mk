@@ -33,7 +33,8 @@ check-layout:
 
 # Flat timing reports of the flow's layouts, kept for the hand-off
 # A report is kept whatever its verdict, and only a session that ends without one fails.
-FLAT_INPUTS := $(PROJECT_ROOT)/scripts/flat_timing.tcl $(PROJECT_ROOT)/flow/scripts/liberty.tcl \
+FLAT_INPUTS := $(PROJECT_ROOT)/scripts/flat_timing.tcl $(PROJECT_ROOT)/scripts/stitch_spef.tcl \
+  $(PROJECT_ROOT)/flow/scripts/liberty.tcl \
   $(PROJECT_ROOT)/constraints/bsd_cluster.sdc $(BUILD)/engine/final/bsd_engine.v $(BUILD)/cluster/final/bsd_cluster.v \
   $(wildcard $(PROJECT_ROOT)/views/thermal_sensor/*)
 define flat_report_rules

@@ -3,8 +3,14 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(PROJECT_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
 OPENROAD ?= openroad
+
+# Threads of each level's sessions
+# Placement and routing repeat exactly only at the same thread count, so each level keeps the count of its
+# recorded runs (engine-16 at 8, cluster-14 on at 14).
+ENGINE_THREADS ?= 8
+CLUSTER_THREADS ?= 14
+level_threads = $($(call upper,$(1))_THREADS)
 
 # Sources and library choices
 ENGINE_VERILOG ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/engine/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
@@ -28,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1)/orfs \
   PROJECT_ROOT=$(PROJECT_ROOT) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(call level_threads,$(1)) \
   "DONT_USE_CELLS=$(SYNTH_DONT_USE)" \
   "ENGINE_VERILOG=$(ENGINE_VERILOG)" "ENGINE_VT=$(ENGINE_VT)" \
   "CLUSTER_VERILOG=$(CLUSTER_VERILOG)" "CLUSTER_VT=$(CLUSTER_VT)"
@@ -118,12 +124,12 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SCAN_EN_FREE=1 FLOW_HOME=$(FLOW_HOME) \
 	  PREVIOUS_STAGE=$(basename $(or $(previous_$(2)_$(1)),$(previous_$(2)))) \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) \
 	  -log $(BUILD)/$(1)/logs/$(2).log flow/scripts/$(call stage_script,$(1),$(2)).tcl
 	$(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),@for mode in $(REPAIR_MODES_$(1)); do \
 	  echo "flow: $(1) $(2) in $$$$mode"; \
 	  cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SCAN_EN_FREE=1 SIGNOFF_MODE=$$$$mode MODE_STAGE=$(2) \
-	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) \
 	    -log $(BUILD)/$(1)/logs/$(2)_$$$$mode.log flow/scripts/modes.tcl \
 	    || { rm -f $$@; exit 1; }; \
 	done)
@@ -133,7 +139,7 @@ endef
 define extract_rule
 $(BUILD)/$(1)/droute.spef: $(BUILD)/$(1)/droute.odb $(PROJECT_ROOT)/flow/scripts/extract.tcl
 	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) EXTRACT_STAGE=droute \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(BUILD)/$(1)/logs/extract.log flow/scripts/extract.tcl
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/scripts/extract.tcl
 endef
 
 $(foreach level,engine cluster,$(eval $(call synth_rules,$(level))))
@@ -157,7 +163,7 @@ $(BUILD)/$(1)/views/views_$(2).sha: $(call VIEW_INPUTS,$(1)) $(PROJECT_ROOT)/flo
 $(BUILD)/$(1)/views/bsd_$(1)_$(2).lib: $(BUILD)/$(1)/views/views_$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
 	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_CORNER=$(2) VIEW_STAGE=$$($(call upper,$(1))_VIEW_STAGE) \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) \
 	  -log $(BUILD)/$(1)/logs/views_$(2).log flow/scripts/views.tcl
 
 $(BUILD)/$(1)/views/bsd_$(1)_$(2).spef: $(BUILD)/$(1)/views/bsd_$(1)_$(2).lib
@@ -186,7 +192,7 @@ $(BUILD)/$(1)/views/sdc_$(2).sha: $(call VIEW_INPUTS,$(1)) $(PROJECT_ROOT)/flow/
 $(BUILD)/$(1)/views/bsd_$(1)_$(2).sdc: $(BUILD)/$(1)/views/sdc_$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
 	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_STAGE=$$($(call upper,$(1))_VIEW_STAGE) SIGNOFF_MODE=$(2) \
-	  $(if $(strip $(3)),ENGINE_SDC=$(strip $(3))) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  $(if $(strip $(3)),ENGINE_SDC=$(strip $(3))) $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) \
 	  -log $(BUILD)/$(1)/logs/sdc_$(2).log flow/scripts/mode_sdc.tcl
 endef
 $(foreach mode,$(ENGINE_MODES),$(eval $(call mode_rules,engine,$(mode),)))

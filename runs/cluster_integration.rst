@@ -336,3 +336,50 @@ its synchronizer); port skew 21.1 ps on ``clk`` at SS; clock slew 36.1 ps at TT;
 figures to ``runs/signoff.csv``. ``make check-layout`` then passed on engine-16 and cluster-15 (drop of both levels
 1.578%, SLVT 18.7% and 23.0%, engine utilization 47.1%, the sensor keep-out and ``VDD_SNS``). Flat timing, the
 cluster's views and the scan shift simulation were not run on cluster-15 in this session.
+
+Engine view pin loads and derates
+---------------------------------
+
+The gap between the cluster's run and the flat session was traced on the worst flat path of cluster-14, from
+``u_regs/u_core/ctl_abort[13]`` into ``u_engine3``. On cluster-15 the sign-off's session reads that pin +43.0 ps of
+hold slack and the flat session -8.3 ps. Two faults of the engine's timing views account for it.
+
+The first is load. The engine's constraints load every input with 10 fF for the cluster's wire, and
+``write_timing_model`` adds that load to the pin's capacitance, even when ``set_load 0`` follows it. Each engine
+input therefore read 10 fF more in the cluster than it has (the clock pin 24.5 fF against 14.5 fF). On this pin
+the cluster saw 31.1 fF at the end of its wire instead of 20.4 fF, so the wire took 82.4 ps with 276 ps of slew at
+FF, where the flat netlist has about 12 ps::
+
+   view, cluster-15   276.4   82.4  367.8 v u_engine3/ctl_abort[1] (bsd_engine)
+   engine alone, FF   ctl_abort[1]: pin capacitance 0.441-0.577, wire capacitance 0.242, total 0.683-0.819
+
+The second is derating. ``write_timing_model`` sets the derates aside, so the hold constraint of a view is the
+engine's clock latency less its input path with no on-chip variation: 198.4 - 59.0 + 5.5 = 144.9 ps at
+``ctl_abort[1]``, exactly the view's value. With the derates the engine needs 157.8 ps there, 12.9 ps more.
+
+The view session now reads the constraints without the input load line, which gives 0.75 fF at ``ctl_abort[1]``
+and 13.6 fF at ``clk`` in the new SS view, and the cluster's constraints scale the engine views' hold constraints
+by 1.10 (``set_timing_derate -cell_check -early``), 14.5 ps at this pin. The scale covers every pin whose input
+path is shorter than a third of the engine's latency, and a longer path has that much more slack. The setup
+constraints are left as written, since the boundary has at least 154 ps of setup slack in the flat session.
+With the new views and constraints, the sign-off's session reads cluster-15's worst engine pin at -26.7 ps
+(``u_engine3/tbl_data[76]``), against -16.0 ps for the worst boundary path in the flat session, so the views now
+read slightly less slack than the netlist. The engine's layout is unchanged, but every cluster stage reads its
+views, so the cluster is laid out again from synthesis (cluster-16).
+
+Flat timing with whole boundary nets
+------------------------------------
+
+OpenSTA keeps one parasitic network a net and keys it on the top-level net. With each engine's SPEF read under
+its instance, the wire inside an engine from its pin to the first cells had no parasitics, and the annotation
+report listed 1,040 drivers with loads missing. Those loads arrived early, data into an engine and the engine's
+own clock alike. ``scripts/stitch_spef.tcl`` now writes each cluster net that reaches an engine pin as one net,
+joining the engine's port net at the pin, and the flat session reads those nets after the rest. A load inside an
+engine that is still unannotated stops the session; the first trial stopped there on 48 loads, when the engine's
+names kept the sign-off SPEF's ``|`` divider. On cluster-15 and engine-16 from their sign-off runs, at FF::
+
+   flat_timing: read 1268 engine pins joined to their cluster nets (82 s)
+   flat_timing: parasitics: 0 drivers miss some of their loads, 0 of those loads inside engines
+   flat_timing: hold at fast: WNS -16.0 ps, TNS -834.4 ps
+
+So cluster-15's boundary was 16 ps short of hold at FF, not 8 ps as cluster-14 read without the engines' wires.
