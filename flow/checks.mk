@@ -24,7 +24,7 @@ flat-timing:
 clock-skew:
 	@mkdir -p $(CHECKS_OUT)
 	cd $(PROJECT_ROOT) && status=0; for corner in slow fast; do \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner $(STA_RUN) scripts/clock_skew.tcl || status=1; \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_REPORTS=$(CHECKS_OUT)/skew/$$corner $(STA_RUN) scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
 
 check-layout:
@@ -102,7 +102,7 @@ clock-skew-fault:
 	awk '/bsd_engine u_engine2 \(/ {inside = 1} inside && /\.clk\(/ {sub(/\.clk\([^)]*\)/, ".clk()")} \
 	  inside && /\);/ {inside = 0} {print}' $(CLUSTER_NETLIST_IN) > $(FAULT_OUT)/bsd_cluster_open_clock.v
 	grep -q '\.clk()' $(FAULT_OUT)/bsd_cluster_open_clock.v
-	cd $(PROJECT_ROOT) && if $(FLAT_ENV) FLAT_CORNER=slow CLUSTER_NETLIST=$(FAULT_OUT)/bsd_cluster_open_clock.v \
+	cd $(PROJECT_ROOT) && if $(FLAT_ENV) FLAT_CORNER=slow FLAT_REPORTS=$(FAULT_OUT)/skew CLUSTER_NETLIST=$(FAULT_OUT)/bsd_cluster_open_clock.v \
 	    $(STA_RUN) scripts/clock_skew.tcl > $(FAULT_OUT)/clock_skew.log 2>&1; then \
 	  echo "clock-skew-fault: an open engine clock was not caught"; exit 1; fi
 	grep -E '^clock_skew: .*(no clock|no registers)|^CLOCK SKEW' $(FAULT_OUT)/clock_skew.log
