@@ -115,8 +115,11 @@ proc stitch_boundary_nets {cluster_spef engine_spef engines out_path} {
   # Write every name with / as the divider
   set cluster_divider [spef_divider $cluster_spef]
   set cluster_names [dict map {index name} $cluster_names {spef_slash_name $cluster_divider $name}]
+  # The engine's netlist is flat, so a / in one of its names is part of the name wherever it sits under an engine
   set engine_divider [spef_divider $engine_spef]
-  set engine_names [dict map {index name} $engine_names {spef_slash_name $engine_divider $name}]
+  set engine_names [dict map {index name} $engine_names {
+    spef_slash_name $engine_divider [regsub -all {(^|[^\\])/} $name {\1\\/}]
+  }]
   set divider /
 
   # Name a node of either SPEF in full
