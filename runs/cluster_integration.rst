@@ -383,3 +383,93 @@ names kept the sign-off SPEF's ``|`` divider. On cluster-15 and engine-16 from t
    flat_timing: hold at fast: WNS -16.0 ps, TNS -834.4 ps
 
 So cluster-15's boundary was 16 ps short of hold at FF, not 8 ps as cluster-14 read without the engines' wires.
+
+cluster-16
+----------
+
+cluster-16 is the cluster laid out from synthesis on engine-16's views without the input loads and with the
+engines' hold constraints scaled by 1.10 (commits ``0e0b563`` to ``b65df20``). It ran alone at 14 threads from
+06:22 UTC, beside a CI trial at the lowest priority. The clock pins were fed as before, since the feed logic did
+not change::
+
+   flow: registers' mean clock arrival 399.4 ps
+   flow: u_engine0/clk fed from net4133 at 85.8 ps for 68.1 ps, 69.3 um away
+   flow: u_engine3/clk fed from clknet_macro_2 at 124.2 ps for 68.1 ps, 80.1 um away
+
+Global routing ended with no overflow and setup met in the flow's two-corner session after inserting 305 hold
+buffers. Detailed routing took 56 minutes at a peak of 27.1 GB and again left the two M5 markers under the notch
+pins. The hold ECO tied the four ``tbl_addr[7]`` pins, moved 10 register port clock pins onto a new buffer,
+inserted 38 hold buffers and shortened the six stripe ends. The ECO read setup met and hold +10.2 ps, repaired 14
+slew and 3 capacitance misses (18 buffers, 1 resized cell) and inserted 827 hold buffers to its 15 ps margin,
+against 704 on cluster-14: the engine pins now read their true loads and the scaled constraints.
+The ECO routed every net again in 5 passes to no violation in 45 minutes at a peak of 29.5 GB. The run ended at
+08:39 UTC. Cells and macros cover 127,960 um2 (86% of the core).
+
+cluster-16 sign-off
+-------------------
+
+``signoff run signoff/bsd_cluster.toml -j 12 --record`` on cluster-16 took 41 minutes, beside the hand-off's views
+and flat timing and the scan shift simulation, and ended SIGNOFF PASS::
+
+   PASS  slack        54 of 54 items passed, 233 s
+   PASS  clocks       27 of 27 items passed, 736 s
+   PASS  drc          3 of 3 items passed, 2441 s
+   SIGNOFF PASS bsd_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-15
+     - cluster-16
+   * - setup, func, SS
+     - +22.6 ps
+     - +21.2 ps
+   * - hold, func, FF
+     - +11.9 ps
+     - +13.0 ps
+   * - hold, shift and capture, FF
+     - +3.6 ps
+     - +3.6 ps
+   * - port skew, ``clk``, func, SS
+     - 21.1 ps
+     - 17.9 ps
+   * - clock slew, TT
+     - 36.1 ps
+     - 41.3 ps
+   * - worst slew, SS
+     - 309.3 ps
+     - 295.4 ps
+   * - static drop VDD, VSS, ``VDD_SNS``
+     - 0.73%, 1.23%, 0.16%
+     - 0.76%, 1.24%, 0.16%
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - power on the workload, TT
+     - 190.7 mW
+     - 190.9 mW
+
+The sign-off now reads the engine pins through the new views and the 1.10 scale, so its hold figures are no
+longer the optimistic ones of cluster-15. ``--record`` wrote the run's figures to ``runs/signoff.csv``.
+
+Flat timing on cluster-16
+-------------------------
+
+``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-16`` wrote the cluster's views and mode constraints, the
+engine's budgets and the flat timing reports of both corners, with every boundary net whole::
+
+   flat_timing: parasitics: 0 drivers miss some of their loads, 0 of those loads inside engines
+   flat_timing: setup at slow: WNS 21.2 ps, TNS 0.0 ps
+   flat_timing: hold at slow: WNS 35.2 ps, TNS 0.0 ps
+   FLAT TIMING PASS
+   flat_timing: setup at fast: WNS 248.6 ps, TNS 0.0 ps
+   flat_timing: hold at fast: WNS 9.6 ps, TNS 0.0 ps
+   FLAT TIMING PASS
+
+Across the engine boundaries the least hold slack at FF is now +15.5 ps (``u_dispatch/g_lane[1]`` into
+``u_engine1/bs_data_q[45]``), against -16.0 ps for cluster-15, and the least setup slack at SS is +50.7 ps
+(``u_engine3``). The worst hold path of the whole cluster at FF, +9.6 ps, lies inside an engine (a scan path of
+the move-to-front list), as in the engine's own sign-off. The flat session and the cluster's sign-off now agree
+on setup at SS to the picosecond (+21.2 ps), and the sign-off's least hold slack at FF in func, +13.0 ps, lies
+below the flat session's least across the boundaries.

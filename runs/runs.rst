@@ -381,3 +381,15 @@ sign-off run, which extracts its own parasitics.
      - 127919
      - 86%
      - cluster_integration.rst
+   * - cluster-16
+     - as cluster-10
+     - GDS from synthesis on engine-16's views without input loads, engine hold checks scaled by 1.10; whole
+       sign-off run SIGNOFF PASS; flat timing passes at SS and FF
+     - +21.2 (sign-off)
+     - 0.0 (sign-off)
+     - +13.0 at FF in func, +3.6 at FF in shift and capture (sign-off)
+     - 0
+     - 0
+     - 127960
+     - 86%
+     - cluster_integration.rst
