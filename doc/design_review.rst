@@ -8,7 +8,7 @@ test or run that covers it and the result.
 
 A testbench run is one run of the top-level testbench (``tb/bsd_cluster_tb.sv``, selected with ``+test=``). The
 sign-off bench check runs all twelve of them at both levels, and every one passes in runs engine-16 and
-cluster-12. The engine unit check is ``tests/engine/run_engine_check.sh`` and the table builder unit check is
+cluster-16. The engine unit check is ``tests/engine/run_engine_check.sh`` and the table builder unit check is
 ``tests/tables/run_tables_check.sh``.
 
 Plan review
@@ -101,8 +101,8 @@ Plan review
      - The planned sizes were corrected to the first syntheses, and the spine was reduced twice (section Cell
        counts of the cluster specification).
      - sign-off size check
-     - pass, engine 46,559 cells (engine-16) and spine 48,701 against 51,000 (cluster-12); the spine was 51,964
-       and failed in cluster-06
+     - pass, engine 46,559 cells (engine-16) and spine 48,701 against 51,000 (cluster-12 to cluster-16). The
+       spine was 51,964 and failed in cluster-06
    * - R11
      - No worked case. A sensor test mux selected by ``scan_en`` would glitch when the shifted-in divider state
        holds ``sns_clk`` high.
@@ -176,7 +176,8 @@ A second review worked six cases through the revised plan. Each settled rule is 
        the sensor domain only in slow capture; the ``capture`` mode times that domain at 10 ns.
      - ``make capture-check`` (at-speed, slow and shift pulses, with four planted faults), and the sign-off's
        slack check in ``capture`` at SS and FF on the routed cluster
-     - test passes; capture setup +667 ps at SS and hold +3.6 ps at FF (cluster-15 sign-off)
+     - test passes, and the sign-off times ``capture`` with setup +625 ps at SS and hold +3.6 ps at FF
+       (cluster-16)
 
 The top-level run ``returns`` also goes back to slots whose lists are in the shadow, but the restore is then
 chosen in the cycle in which the shadow's last word is written back. It exercises the bypass path and never a

@@ -8,15 +8,14 @@ output combiner, the register block and the thermal sensor. The chip carries eig
 ports is defined in the Macroom-BSD interface specification, and the sizes and budgets are derived in the
 Macroom-BSD cluster specification.
 
-The figures here come from the routed layouts of runs engine-16 and cluster-14 unless a figure names another run.
-The cluster's sign-off run is that of cluster-15, which is cluster-14 with four tie cells added and routed again.
-The engine is signed off and the cluster is not yet. What is known to be weak is listed at the end, and you should read it
-before you plan around a figure.
+The figures here come from the routed layouts of runs engine-16 and cluster-16 unless a figure names another run.
+Both levels are signed off on those runs, and flat timing across them passes at SS and FF. What is known to be
+weak is listed at the end, and you should read it before you plan around a figure.
 
 Views
 =====
 
-Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-14``
+Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-16``
 builds both levels to GDS from a clean checkout and collects the views in ``build/handoff/bsd_cluster``,
 ``build/handoff/bsd_engine`` and ``build/handoff/thermal_sensor``, with the flat timing reports in
 ``build/handoff/flat_timing``. You must name the runs that made the two layouts, because the manifest records
@@ -189,7 +188,7 @@ pad at least 0.6 um further south, where it still covers all three straps, or mo
 
 The specification gives each core rail 2% of static drop inside the cluster, 0.5% in each engine and 1.5% in the
 cluster grid (3.2 mV and 9.5 mV at 0.63 V). The chip's bump and package drop comes on top of that. The sign-off
-power check puts one cluster at 190.7 mW on the workload at TT (run cluster-14) and one engine alone at 43.3 mW
+power check puts one cluster at 190.9 mW on the workload at TT (run cluster-16) and one engine alone at 43.3 mW
 (run engine-16).
 
 Clocks
@@ -235,22 +234,24 @@ at that same arrival. The measured arrivals of ``clk`` at SS are these.
      - Arrival after the ``clk`` port
      - Run
    * - spine registers
-     - 349 to 560 ps, mean 428 ps
-     - cluster-14, flat clock skew report
+     - 338 to 578 ps, mean 427 ps
+     - cluster-16, flat clock skew report
    * - engine registers
-     - 426 to 617 ps; ``u_engine3`` 535 to 617 ps
-     - cluster-14, flat clock skew report
-   * - the port registers, every mode
-     - within 20.8 ps of their mean at SS
-     - cluster-14, sign-off
+     - 449 to 642 ps, ``u_engine3`` 566 to 642 ps
+     - cluster-16, flat clock skew report
+   * - the port registers, ``func``
+     - within 17.9 ps of their mean
+     - cluster-16, sign-off
 
-The figures are late arrivals with the 5% derate. Sign-off allows 500 ps between any port register and that mean,
-and every port register meets it in every mode. Each engine adds a tree of its own inside (311 ps at SS), and
-the cluster's tree has no net early enough to feed an engine pin that far ahead, so the engines' boundary
-registers come 18 to 126 ps after the spine registers that face them at SS: ``u_engine2`` 18, ``u_engine0`` 47,
-``u_engine1`` 87 and ``u_engine3`` 126 ps, the last fed behind ``u_engine1``'s feed buffer (run cluster-14).
-Flat timing reads hold misses of up to 8.3 ps at FF into the engines, which the cluster-level run does not see
-through the engine's Liberty view. This is listed under the known weaknesses below.
+The figures are late arrivals with the 5% derate, and the flat figures include the wire inside each engine from
+its clock pin. Sign-off allows 55.6 ps between any port register and that mean in ``func`` and 500 ps in the test
+modes, and every port register meets it in every mode. Each engine adds a tree of its own inside (311 ps at SS),
+and the cluster's tree has no net early enough to feed an engine pin that far ahead, so the engines' boundary
+registers come 47 to 164 ps after the spine registers that face them at SS (34 to 112 ps at FF): ``u_engine2``
+47, ``u_engine0`` 79, ``u_engine1`` 112 and ``u_engine3`` 164 ps, the last fed behind ``u_engine1``'s feed buffer
+(run cluster-16). The cluster's hold repair covers it with buffers on the spine-to-engine paths, and flat timing
+meets hold by at least 15.5 ps across the boundaries at FF. The lateness costs setup on the engine-to-spine
+paths, where ``u_engine3`` keeps 50.7 ps at SS. This is listed under the known weaknesses below.
 
 Do not take the insertion delay from the cluster's Liberty views. The cluster's views carry clock-tree arcs on the ``clk`` pin
 that do not match the tree above (in the SS view of cluster-06, a maximum of 81 ps and a minimum of 152 ps).
@@ -317,8 +318,10 @@ odd number. The five falling-edge flops of the sensor interface (``sensor_en`` a
 stitched at the start of chain 16, right after ``scan_in[16]``, so each still holds a bit of its own.
 
 In capture ``test_mode`` stays at 1, so the sensor-domain registers are clocked by ``clk`` through the test mux
-and the reset synchronizers stay bypassed. The constraints of this revision define ``func`` and ``shift`` only,
-and no mode times capture.
+and the reset synchronizers stay bypassed. The sensor domain takes capture pulses only while TEST_CTRL[0] is 1,
+and then only at 10 ns, as the interface specification's section Scan test states. The ``capture`` mode times
+that domain and its paths to and from the core at 10 ns (setup +625 ps at SS and hold +3.6 ps at FF on
+cluster-16), and at-speed capture of the core domain is timed as ``func``.
 
 Scan chains
 ===========
@@ -497,8 +500,8 @@ registers would count too, and because they are clocked later than the spine's, 
 later edge. The script therefore reads the constraints with each ``at_mean_arrival`` call renamed to its own
 ``spine_mean_arrival``, which leaves out every register under ``u_engine0`` to ``u_engine3``. The log gives the
 mean and the reference pin of each clock, and the mean over all registers beside them, so that you can see the
-shift. On engine-16 and cluster-14 the ``clk`` mean over all registers was 54.4 ps later at SS and 36.6 ps later
-at FF, and the spine's reference pins were those of the cluster's own sign-off run at both corners.
+shift. On engine-16 and cluster-16 the ``clk`` mean over all registers was 70.7 ps later than the spine's at SS
+(467.2 against 396.4 ps) and 47.5 ps later at FF.
 
 Files read
 ----------
@@ -630,11 +633,13 @@ Known weaknesses
 Every sign-off miss stands with its cause in ``signoff/pending``, and the runs' own records add the rest. These
 are the ones that you should plan around.
 
-* The cluster signs off on run cluster-15. Its flat timing with the engines, its own views and the scan shift
-  simulation were last run on cluster-14, which differs by four tie cells and the ECO's route.
-* Flat timing misses hold by up to 8.3 ps at FF on 43 paths into the engines, whose clock pins the cluster's tree
-  feeds late. The cluster-level run meets the same pins through the engine's Liberty view, so a chip that times
-  the cluster by its views alone will not see this.
+* The engines' clock pins are fed late. The cluster's tree has no net early enough for an engine's own 311 ps at
+  SS, and ``u_engine3`` is fed behind ``u_engine1``'s feed buffer, so the engines' boundary registers come 47 to
+  164 ps after the spine's at SS (cluster-16). Hold across the boundaries is met with buffers, and the paths
+  from the engines to the spine lose that much setup (``u_engine3`` keeps 50.7 ps at SS in the flat session).
+* The engine's timing views carry no derates. The cluster scales their hold constraints by 1.10, which covers an
+  input path up to a third of the engine's latency, and leaves the setup constraints as written. Views written before
+  commit ``0e0b563`` also added the constraints' 10 fF input load to every engine pin and must not be used.
 * Up to and including cluster-12, the engine's timing views were written without the extracted wires read back
   and read its clock latency 73 ps short at SS. Views from before commit ``1ca0d7a`` must not be used.
 * The sensor's ``CODE`` window is timed at both ends only by ``make sensor-window``. The sign-off command reads

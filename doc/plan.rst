@@ -1379,9 +1379,9 @@ tree (311.3 ps at SS in engine-16's views, read with their extracted wires), so 
 earlier point of the cluster's tree. The port budgets of both levels count from the registers' mean clock
 arrival, which the constraints take from the built tree.
 
-The cluster's tree in run cluster-14 was built and its pins fed with placement parasitics. The table gives its
-arrivals at SS at the clock tree stage, and then flat on the routed layouts of engine-16 and cluster-14
-(``make clock-skew``, late arrival with derates).
+The cluster's tree in run cluster-16 was built and its pins fed with placement parasitics. The table gives its
+arrivals at SS at the clock tree stage, and then flat on the routed layouts of engine-16 and cluster-16
+(``make clock-skew``, late arrival with derates, with the wire inside each engine from its clock pin).
 
 .. list-table::
    :header-rows: 1
@@ -1391,32 +1391,33 @@ arrivals at SS at the clock tree stage, and then flat on the routed layouts of e
      - Clock tree stage
      - Flat, routed
    * - spine registers
-     - mean 398.4 ps
-     - 348.8 to 559.6 ps, mean 428.4 ps
+     - mean 399.4 ps
+     - 337.5 to 578.3 ps, mean 426.5 ps
    * - ``u_engine0`` to ``u_engine2`` clock pins
-     - fed from a tree net at 86.4 ps, for a target of 67.1 ps
+     - fed from a tree net at 85.8 ps, for a target of 68.1 ps
      -
    * - ``u_engine3`` clock pin
-     - fed behind ``u_engine1``'s feed buffer at 132.4 ps
+     - fed behind ``u_engine1``'s feed buffer at 124.2 ps
      -
    * - engine registers
      -
-     - means 452.0 (``u_engine2``) to 560.9 ps (``u_engine3``), each spread over 82.5 ps
+     - means 471.9 (``u_engine2``) to 589.7 ps (``u_engine3``), each spread over 75.8 ps
    * - sensor clock divider
-     - fed at 305.5 ps, with the ``sns_clk`` registers 65.4 ps behind it
+     - fed at 306.9 ps, with the ``sns_clk`` registers 74.4 ps behind it
      -
    * - sensor ``CLK`` pin
-     - fed at 495.4 ps for a target of 409.6 ps
+     - fed at 501.0 ps for a target of 418.9 ps
      -
    * - staging SRAM
-     - fed at 362.1 ps for a target of 378.4 ps
+     - fed at 392.4 ps for a target of 379.4 ps
      -
 
-To line the engines' registers up with the spine's, their pins would have to be fed at 67.1 ps, earlier than any
+To line the engines' registers up with the spine's, their pins would have to be fed at 68.1 ps, earlier than any
 tree net within reach, so each is fed from the earliest net that the feed's cost finds. Each engine's boundary
-registers therefore come 18 to 126 ps after the spine's port registers that face them at SS, and 16 to 92 ps at
-FF. The paths across the engine boundaries meet setup by 154.6 ps or more and hold by 22.0 ps or more at SS; hold
-across them misses by up to 8.3 ps at FF in the flat session while the cluster's own sign-off meets it (``runs/cluster_integration.rst``).
+registers therefore come 47 to 164 ps after the spine's port registers that face them at SS, and 34 to 112 ps at
+FF. The cluster's hold repair buffers the spine-to-engine paths for it. In the flat session the paths across the
+engine boundaries meet setup by 50.7 ps or more and hold by 57.8 ps or more at SS, and hold by 15.5 ps or more at
+FF (``runs/cluster_integration.rst``).
 
 Scan chains
 -----------
@@ -1503,17 +1504,17 @@ Measured figures
      - 47.2% routed (run engine-13)
    * - cluster die
      - 380 x 314 um
-     - 420.9 x 358.0 um, 150,682 um2 (runs cluster-04 to cluster-06), 420.0 x 356.9 um, 149,919 um2 (run
-       cluster-12)
+     - 420.9 x 358.0 um, 150,682 um2 (runs cluster-04 to cluster-06), 420.0 x 356.9 um, 149,919 um2 (runs
+       cluster-12 to cluster-16)
    * - SLVT share per level
      - at most 28%
-     - engine 16.6% (engine-13), cluster 20.6% (cluster-06) after the clock tree, and 18.7% and 23.2% of the
-       standard cells routed (engine-16, cluster-12)
+     - engine 16.6% (engine-13), cluster 20.6% (cluster-06) after the clock tree, and 18.7% and 22.7% of the
+       standard cells routed (engine-16, cluster-16)
    * - WNS and TNS per level
      - 0
      - engine 0 and 0 after global routing (engine-12) and -24.6 ps and -146.9 ps at sign-off (engine-13),
        cluster -5.2 ps after global routing and +25.3 ps with no TNS at sign-off (cluster-06); engine +57.5 ps
-       (engine-16) and cluster +6.4 ps (cluster-12) at sign-off
+       (engine-16) and cluster +21.2 ps (cluster-16) at sign-off, and +21.2 ps flat across both levels
    * - symbols per cycle over the workload
      - 3.0
      - 3.381 (testbench run ``workload``, sign-off bench check)
@@ -1526,9 +1527,8 @@ Measured figures
        (table-builder unit check, ``tests/tables``)
    * - static drop in the cluster grid
      - 1.5% (9.5 mV at 0.63 V)
-     - 3.5% on both rails at sign-off (run cluster-06). With the present grid and bump map, 0.74% at 0.70 V
-       and 0.91% at 0.63 V by the flow's own analysis of the placed cluster (run cluster-08). Not analysed on
-       the routed cluster-12, whose grid the hold ECO had left in pieces
+     - 3.5% on both rails at sign-off (run cluster-06). With the present grid and bump map, VDD 0.76% and VSS
+       1.24% at sign-off (run cluster-16), and 1.585% for both levels together with the engine's 0.344%
 
 Open items
 ==========
@@ -1542,10 +1542,11 @@ Open items
   the falling-edge flops lead the chain. Sign-off times that port path in ``func`` too. The flow's sessions hold
   both corners and read it near -250 ps, because a divided clock gets the slow corner's latency at the fast
   corner too. The clock tree stage and the hold ECO therefore repair hold in a session of the fast corner alone,
-  and sign-off met hold by 9.0 ps or more in every mode on cluster-12.
-* Flat timing of engine-16 and cluster-12 misses hold by up to 35.3 ps at FF into ``u_engine1``, whose clock pin
-  the cluster's tree feeds about 34 ps later than the other engines'. The cluster-level run, which reads the
-  engine by its Liberty view, meets the same pins.
+  and sign-off met hold by 3.6 ps or more in every mode on cluster-16.
+* The engines' clock pins are fed later than their own latency asks (see Clock tree), because the shared feed
+  step finds no earlier tree net within reach and lets ``u_engine3`` hang behind ``u_engine1``'s feed buffer.
+  Keeping feed buffers out of the candidates and delaying the spine's tree would change the engine's clock tree
+  stage too, and has not been done.
 * In a session of one corner, ``at_mean_arrival`` takes another reference register than in the flow's sessions of
   two. One corner a session read the hold from ``scan_in[17]`` into the first flop of chain 17 at -18 ps at FF on
   the global routes of cluster-09, in every mode, where the flow read it as met.

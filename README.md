@@ -9,21 +9,22 @@ the SS corner (0.63 V, 100 C).
 
 <img src="runs/engine_layout.png" width="300" alt="Routed engine"> <img src="runs/cluster_layout.png" width="300" alt="Routed cluster">
 
-The left picture is the routed engine (run engine-16) and the right one the routed cluster (run cluster-15), both
+The left picture is the routed engine (run engine-16) and the right one the routed cluster (run cluster-16), both
 drawn by `scripts/layout_picture.tcl` (`make picture`). They show the placed cells and the routing, with the
 supply straps dimmed and the SRAMs, engines and sensor labelled. The cluster reads each engine as an abstract, so
 the engines are drawn as outlines.
 
-Both levels are signed off. The engine's whole `signoff run` ends SIGNOFF PASS on run engine-15 and again on
-engine-16, which `make layout-engine` built from an empty build folder with the committed files. The cluster's
-ends SIGNOFF PASS on run cluster-15 (29 checks passed, 37 minutes), laid out by `make layout-cluster` on
-engine-16's views. Flat timing across both levels still misses hold at FF by up to 8.3 ps, and the release run of
-`make signoff` from a clean checkout has not been made; see Open. engine-16 ran with the engine's scripts and RTL
-of commit `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`); its views were written again
-with their parasitics at `1ca0d7a`. cluster-14 ran the scripts of `1ca0d7a` from synthesis, and cluster-15 is
-cluster-14 from its detailed route with the hold ECO of `6f1d904`. The older runs were recorded in these commits:
-engine-13 and cluster-06 in `11926ff`, cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`, cluster-12
-and cluster-13 in `767ae4d`. The README's state is that of the commit that carries it.
+Both levels are signed off, and flat timing across them passes. The engine's whole `signoff run` ends SIGNOFF PASS
+on run engine-15 and again on engine-16, which `make layout-engine` built from an empty build folder with the
+committed files. The cluster's ends SIGNOFF PASS on run cluster-16 (29 checks passed, 41 minutes), laid out by
+`make layout-cluster` from synthesis on engine-16's views. `make flat-timing` with both levels' netlists and
+extracted parasitics passes at SS and FF, and `make check-layout` passes. The release run of `make signoff` from a
+clean checkout has not been made; see Open. engine-16 ran with the engine's scripts and RTL of commit `7b3e942`
+(unchanged since engine-15, whose record landed in `f0a2adc`), and its views were written again at `0e0b563`
+without the constraints' input loads. cluster-16 ran the flow of `0e0b563` from synthesis (no cluster stage input
+changed up to `b65df20`), and its figures below landed in `38f8c79`. The older runs were recorded in these commits: engine-13 and cluster-06 in `11926ff`,
+cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`, cluster-12 and cluster-13 in `767ae4d`,
+cluster-14 and cluster-15 in `e6403c3`. The README's state is that of the commit that carries it.
 
 ## Targets and results
 
@@ -34,22 +35,22 @@ typical-only SRAM views, so it is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, hold +9.6 ps (sign-off) | engine-15, engine-16 |
-| Clock, cluster | 1.111 ns at SS, hold at FF | setup +22.6 ps, hold +11.9 ps in func and +3.6 ps in shift and capture, port skew 21.1 ps (sign-off) | cluster-15 |
-| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-15 |
+| Clock, cluster | 1.111 ns at SS, hold at FF | setup +21.2 ps, hold +13.0 ps in func and +3.6 ps in shift and capture, port skew 17.9 ps (sign-off) | cluster-16 |
+| Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-16 |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
 | Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16 |
-| SLVT share | at most 28% a level | engine 18.7%, cluster 23.0% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-15 |
+| SLVT share | at most 28% a level | engine 18.7%, cluster 22.7% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-16 |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
-| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-15 (53,156 cells in all) |
-| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2); cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-15 |
-| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-14 (cluster-15 reuses its routes) |
-| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO); cluster 2 M5 spacing markers after 61 passes, 0 after the ECO's route (8 passes), 0 DRC at sign-off | engine-16, cluster-15 |
-| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.73%, VSS 1.23%, VDD_SNS 0.16% (sign-off); both levels 1.58% (`make check-layout`) | engine-16, cluster-15 |
+| Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-16 (53,156 cells in all) |
+| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2), cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-16 |
+| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-16 |
+| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 2 M5 spacing markers after detailed routing and 0 after the ECO's route (5 passes), 0 DRC at sign-off | engine-16, cluster-16 |
+| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.76%, VSS 1.24%, VDD_SNS 0.16% (sign-off), both levels 1.585% (`make check-layout`) | engine-16, cluster-16 |
 | Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS | engine-15, engine-16 |
-| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS | cluster-15 |
-| Flat timing, both levels | no miss | setup +22.2 ps at SS; hold +22.0 ps at SS, -8.3 ps at FF on 43 spine-to-engine endpoints (not yet run on cluster-15) | `make flat-timing` on engine-16, cluster-14 |
-| Power | | engine 43.3 mW, cluster 190.7 mW on the workload at TT | engine-16, cluster-15 |
+| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS | cluster-16 (and cluster-15 on the earlier views) |
+| Flat timing, both levels | no miss | FLAT TIMING PASS at both corners: setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF, +15.5 ps across the engine boundaries at FF | `make handoff` (flat reports) on engine-16, cluster-16 |
+| Power | | engine 43.3 mW, cluster 190.9 mW on the workload at TT | engine-16, cluster-16 |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
 ## What is closed and what is open
@@ -72,36 +73,37 @@ Closed:
   reason; the cluster flow repairs hold in `capture` as well as `func`.
 * The cluster's new grid and bump map, port buffers at placement, and synthesis that keeps one register per
   RTL register (`runs/cluster_power_grid.rst`, `runs/cluster_registers_ports.rst`, `runs/cluster_test_modes.rst`).
-* **The cluster**: signed off on cluster-15 (`runs/cluster_integration.rst`): setup and hold met in `func`,
-  `shift` and `capture` at every corner, port skew 21.1 ps, clock slew 36.1 ps, no slew or capacitance miss, the
-  grid in one piece, static drop VDD 0.73% and VSS 1.23%, DRC and LVS clean, register pairing, macros, port
-  buffers, levels and goals pass. `make check-layout` passes on it (drop of both levels 1.58%). On cluster-14,
-  whose layout differs only by four tie cells and the ECO's route, the scan shift simulation passes all 20 chains
-  and `make sensor-window` passes at every corner.
-* The timing views, mode constraints and sensor-window session now read their extracted parasitics back
-  (`flow/scripts/parasitics.tcl`, with `make parasitics-fault`). Before, extraction alone left every net without
-  wires for the timer, and the engine's views read its clock latency 73 ps short at SS.
-* Hand-off views (`make handoff`), the sensor's early and late views with `make sensor-window` standing in for
-  the one end of the CODE window that sign-off cannot time, a cluster abstract that leaves the notch open, the
-  scan shift simulation, flat timing, clock skew and the layout check, each with a planted fault.
+* **The cluster**: signed off on cluster-16 (`runs/cluster_integration.rst`): setup and hold met in `func`,
+  `shift` and `capture` at every corner, port skew 17.9 ps, clock slew 41.3 ps, no slew or capacitance miss, the
+  grid in one piece, static drop VDD 0.76% and VSS 1.24%, DRC and LVS clean, register pairing, macros, port
+  buffers, levels and goals pass. `make check-layout` passes on it (drop of both levels 1.585%).
+* **Flat timing** across both levels passes at SS and FF on engine-16 and cluster-16. The engine's views had added
+  the constraints' 10 fF input load to every engine pin and carried no derates, so the cluster had met hold
+  through them that the flat netlist missed by up to 16 ps. The views now leave the input loads out, the
+  cluster scales the engine views' hold constraints by 1.10, and the flat session joins each engine pin's inside
+  wire to its cluster net (`scripts/stitch_spef.tcl`).
+* The timing views, mode constraints and sensor-window session read their extracted parasitics back
+  (`flow/scripts/parasitics.tcl`, with `make parasitics-fault`).
+* Hand-off views (`make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-16`, 40 files with their manifest), the
+  sensor's early and late views with `make sensor-window` standing in for the one end of the CODE window that
+  sign-off cannot time, a cluster abstract that leaves the notch open, the scan shift simulation, flat timing,
+  clock skew and the layout check, each with a planted fault.
 
 Open:
 
-* **Flat timing.** On engine-16 and cluster-14, hold misses by up to 8.3 ps at FF on 43 spine-to-engine endpoints
-  (35.3 ps before the views carried their wires). The engines' boundary registers arrive 16 to 92 ps after the spine's port
-  registers at FF, because the clock tree finds no net early enough to feed an engine pin 311 ps ahead of the
-  spine, and `u_engine3` is fed behind `u_engine1`'s feed buffer. The views also read the worst pins about 23 ps
-  longer than the flat netlist; that rest is not explained.
 * **Release.** `make signoff` has not been run as one command from a clean checkout, and no release note exists.
-  From an empty build folder it lays out both levels (about 2 h 45 min for the engine and 3 h for the cluster)
-  before about 1 h 30 min of sign-off runs and checks. Flat timing, the cluster views and the scan shift
-  simulation have not been run on cluster-15 yet.
-* **Weaknesses.** The sensor's CODE window is timed at both ends only by `make sensor-window` (a `tool:` row in
-  `signoff/pending`). The cluster scan shift simulation takes about 27 minutes, so CI runs only the engine's. The
-  two-corner sessions of the cluster flow misread hold on the sensor domain. The cluster's ECO therefore leaves
-  hold into `sns_clk` registers to the hold ECO at the fast corner alone, which has no setup view. The hold ECO
-  shortens six M5 supply stripe ends under the notch pins on the routed database, which the grid stage should do
-  itself. Changing the grid stage lays the cluster out again from the grid on.
+  Its parts measured on these runs: the engine to GDS in 1 h 45 min at 8 threads (engine-16), the cluster from
+  synthesis to GDS in 2 h 17 min at 14 threads (cluster-16), the hand-off views and flat reports in about 35
+  minutes, the cluster's sign-off in 41 minutes and the project's checks in about 50. `make -j2 signoff` now runs
+  the engine's sign-off beside the cluster's layout and the checks beside the cluster's sign-off, so the whole
+  run should take about 5 h 30 min. It has not yet been started.
+* **Weaknesses.** The engines' clock pins are fed late (their boundary registers come 47 to 164 ps after the
+  spine's at SS), which costs buffers on the spine-to-engine paths and setup on the way back. The sensor's CODE
+  window is timed at both ends only by `make sensor-window` (a `tool:` row in `signoff/pending`). The cluster
+  scan shift simulation takes about 27 minutes, so CI runs only the engine's. The two-corner sessions of the
+  cluster flow misread hold on the sensor domain, so the cluster's ECO leaves hold into `sns_clk` registers to the
+  hold ECO at the fast corner alone, which has no setup view. The hold ECO shortens six M5 supply stripe ends
+  under the notch pins on the routed database, which the grid stage should do itself.
 
 ## Running it
 
@@ -114,7 +116,7 @@ pytest. `make picture` also needs `xvfb-run`.
 | `make -j3 test` | The test command that CI runs: model tests, the table builder unit check, lock, design, bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check and its planted fault, `signoff --early` at both levels, the four-state check, the capture check and the scan shift simulation of the placed engine |
 | `make layout-engine`, `make layout-cluster` | Synthesis and the Tcl stages to GDS (floorplan, macros, pins, grid, scan, placement, clock tree, global and detailed routing, at the cluster a hold ECO at the fast corner alone, the ECO on the routed database, then fill and GDS) |
 | `make handoff ENGINE_RUN=... CLUSTER_RUN=...` | Both levels to GDS, and the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode of both levels, the engine's port budgets as SDC and CSV, the flat timing reports, the sensor's early and late views, and a manifest naming the runs |
-| `make signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine and the cluster, and the project's own checks: layout targets, flat timing, clock skew, the sensor's CODE window and the scan shift simulation through every chain |
+| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: layout targets, the flat timing verdicts of the hand-off, clock skew, the sensor's CODE window and the scan shift simulation through every chain |
 | `make bumps` | Writes the cluster's bump map for the drop analysis into `signoff/bsd_cluster_bumps.toml` |
 | `make grid-drop` | Judges the cluster grid's static drop on the placed cluster, fed at that bump map, before routing |
 | `make cases` | Writes `tests/cases` again from the model |
@@ -125,11 +127,13 @@ pytest. `make picture` also needs `xvfb-run`.
 | `make capture-check` | Shows that the sensor domain holds through at-speed capture and takes every slow and shift pulse, with `capture-check-fault` |
 
 Each flow stage saves its database in `build/LEVEL/` and runs again only when the content of its inputs
-changes. Build results go to `build/`, which you can point at a cache folder with a link. `runs/runs.rst` keeps
+changes. The engine's sessions run at 8 threads and the cluster's at 14 (`ENGINE_THREADS`, `CLUSTER_THREADS`),
+because placement and routing repeat exactly only at the same thread count. Build results go to `build/`, which you can point at a cache folder with a link. `runs/runs.rst` keeps
 the table of runs and a record of each run that decided something.
 
 CI (`.ci/run`) installs Icarus Verilog and the Python packages, then calls `make -j3 test`. A run from a clean
 checkout of commit `767ae4d` with an empty HOME passed in 17 minutes on 15 cores with the machine otherwise idle,
 one of commit `57251e5` in 18 minutes beside the cluster's clock tree and global routing at 14 threads, and one of
 commit `a6fb238` in 20 minutes at the lowest priority beside a cluster sign-off run at 14 jobs. The clean checkout
-of `e6403c3`, with an empty HOME on an idle machine, passed in 18 minutes.
+of `e6403c3`, with an empty HOME on an idle machine, passed in 18 minutes, and that of `28682aa` in 25 minutes at
+the lowest priority beside the cluster's detailed routing at 14 threads.
