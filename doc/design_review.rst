@@ -110,7 +110,7 @@ Plan review
      - The mux select is ``test_mode`` alone.
      - scan shift simulation, ``make scan-shift``, which shifts the sensor-domain flops through the mux. No test
        switches ``scan_en`` with ``sns_clk`` high.
-     - pass, 20 cluster chains with the engines' chains inside them, routed (engine-16 and cluster-12)
+     - pass, 20 cluster chains with the engines' chains inside them, routed (engine-16 and cluster-16)
 
 The engine outline at 48% with its SRAM columns, the die arithmetic, the pin counts on the notch, south and
 west edges, the two one-cycle loops and SRAM read paths, the input, FIFO and write bandwidth, and the split of

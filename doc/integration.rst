@@ -360,7 +360,7 @@ The lengths are those stitched for engine-16 and cluster-12. The longest chain t
 No chain ends on the first stage of a synchronizer. ``make scan-shift`` shifts a pseudo-random stream through
 every chain of both levels in Icarus Verilog and compares each ``scan_out`` with the recorded length and
 inversion, as the Scan shift simulation guide describes. The twenty cluster chains, with the engines' chains
-inside them, pass on the routed engine and cluster (engine-16 and cluster-12).
+inside them, pass on the routed engine and cluster (engine-16 and cluster-16).
 
 Port budgets
 ============

@@ -473,3 +473,15 @@ Across the engine boundaries the least hold slack at FF is now +15.5 ps (``u_dis
 the move-to-front list), as in the engine's own sign-off. The flat session and the cluster's sign-off now agree
 on setup at SS to the picosecond (+21.2 ps), and the sign-off's least hold slack at FF in func, +13.0 ps, lies
 below the flat session's least across the boundaries.
+
+The project's other checks on engine-16 and cluster-16:
+
+* ``make check-layout``: PASS, with the drop of both levels 1.585% (engine 0.344%, cluster 1.241%) against 2%,
+  SLVT 18.7% and 22.7%, engine utilization 47.1%, the sensor's keep-out and ``VDD_SNS`` on its own pin.
+* ``make clock-skew``, now with the engines' inside clock wire joined: the engines' boundary registers arrive 47
+  to 164 ps after the spine's port registers at SS (``u_engine2`` 46.9, ``u_engine0`` 78.5, ``u_engine1`` 112.3,
+  ``u_engine3`` 164.4) and 34 to 112 ps at FF. cluster-14 read 18 to 126 ps at SS without that wire. The feeds
+  did not change, so neither did the order.
+* ``make sensor-window``: PASS at SS, TT and FF, with at least 13.30 ns of setup slack and 1.797 ns of hold slack.
+* ``make scan-shift-cluster`` on the finished databases: SCAN SHIFT PASS, 20 of 20 chains, in 29 minutes at three
+  jobs.
