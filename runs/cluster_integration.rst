@@ -485,3 +485,11 @@ The project's other checks on engine-16 and cluster-16:
 * ``make sensor-window``: PASS at SS, TT and FF, with at least 13.30 ns of setup slack and 1.797 ns of hold slack.
 * ``make scan-shift-cluster`` on the finished databases: SCAN SHIFT PASS, 20 of 20 chains, in 29 minutes at three
   jobs.
+
+``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-16``, run again at commit ``54ce131`` with a clean
+checkout, collected 40 views in ``build/handoff`` with its manifest: GDS, LEF, netlist, one SPEF, Liberty at SS,
+TT and FF and the SDC of each mode for both levels (``func`` and ``shift``, and ``capture`` at the cluster), the
+engine's budgets of ``func`` and ``shift`` as SDC and CSV, the flat timing logs and path reports of both corners,
+and the sensor's LEF with its early and late views. The planted faults of the flat timing and clock skew scripts
+were caught again with the joined boundary nets (a 500 ps clock read -589.8 ps of setup, and an open engine clock
+left 9,109 clock pins unreached).
