@@ -1543,10 +1543,10 @@ Open items
   both corners and read it near -250 ps, because a divided clock gets the slow corner's latency at the fast
   corner too. The clock tree stage and the hold ECO therefore repair hold in a session of the fast corner alone,
   and sign-off met hold by 3.6 ps or more in every mode on cluster-16.
-* The engines' clock pins are fed later than their own latency asks (see Clock tree), because the shared feed
-  step finds no earlier tree net within reach and lets ``u_engine3`` hang behind ``u_engine1``'s feed buffer.
-  Keeping feed buffers out of the candidates and delaying the spine's tree would change the engine's clock tree
-  stage too, and has not been done.
+* The engines' clock pins are fed later than their own latency asks (see Clock tree), because the feed step
+  finds no earlier tree net within reach and lets ``u_engine3`` hang behind ``u_engine1``'s feed buffer. The
+  engine's clock tree stage runs the same script, so keeping feed buffers out of the candidates and delaying the
+  spine's tree would lay out the engine again too. It has not been done.
 * In a session of one corner, ``at_mean_arrival`` takes another reference register than in the flow's sessions of
   two. One corner a session read the hold from ``scan_in[17]`` into the first flop of chain 17 at -18 ps at FF on
   the global routes of cluster-09, in every mode, where the flow read it as met.
