@@ -94,9 +94,10 @@ Open:
 * **Release.** `make signoff` has not been run as one command from a clean checkout, and no release note exists.
   Its parts measured on these runs: the engine to GDS in 1 h 45 min at 8 threads (engine-16), the cluster from
   synthesis to GDS in 2 h 17 min at 14 threads (cluster-16), the hand-off views and flat reports in about 35
-  minutes, the cluster's sign-off in 41 minutes and the project's checks in about 50. `make -j2 signoff` now runs
-  the engine's sign-off beside the cluster's layout and the checks beside the cluster's sign-off, so the whole
-  run should take about 5 h 30 min. It has not yet been started.
+  minutes, the cluster's sign-off in 41 minutes and the project's checks in 32 (`make signoff-checks` on
+  cluster-16, which passed). `make -j2 signoff` runs the engine's sign-off beside the cluster's layout and the
+  checks beside the cluster's sign-off, so the whole run should take about 5 h 15 min. It has not yet been
+  started.
 * **Weaknesses.** The engines' clock pins are fed late (their boundary registers come 47 to 164 ps after the
   spine's at SS), which costs buffers on the spine-to-engine paths and setup on the way back. The sensor's CODE
   window is timed at both ends only by `make sensor-window` (a `tool:` row in `signoff/pending`). The cluster
