@@ -109,7 +109,7 @@ signoff-checks: handoff
 	  grep -H '^FLAT TIMING' $(CHECKS_OUT)/flat/$$corner/flat_timing.log; \
 	  grep -q '^FLAT TIMING PASS$$' $(CHECKS_OUT)/flat/$$corner/flat_timing.log || status=1; \
 	done; \
-	for check in check-layout clock-skew sensor-window; do \
+	for check in check-layout clock-skew; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ENGINE_DB=$(BUILD)/engine/final/bsd_engine.odb \

@@ -12,7 +12,7 @@ FLAT_ENV = BUILD_DIR=$(BUILD) FLAT_SOURCE=$(FLAT_SOURCE)
 STA_RUN = $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: flat-timing clock-skew check-layout grid-drop flat-timing-fault clock-skew-fault check-layout-fault \
-  grid-drop-fault flat-timing-reports sensor-window sensor-window-fault parasitics-fault
+  grid-drop-fault flat-timing-reports parasitics-fault
 
 flat-timing:
 	@mkdir -p $(CHECKS_OUT)
@@ -51,16 +51,6 @@ endef
 $(eval $(call flat_report_rules,slow,ss))
 $(eval $(call flat_report_rules,fast,ff))
 flat-timing-reports: $(CHECKS_OUT)/flat/slow/flat_timing.log $(CHECKS_OUT)/flat/fast/flat_timing.log
-
-# Sensor CODE window at every corner, on the routed cluster
-SENSOR_DB ?= $(BUILD)/cluster/final/bsd_cluster.odb
-SENSOR_RUN = BUILD_DIR=$(BUILD) SENSOR_DB=$(SENSOR_DB) $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
-  scripts/sensor_window.tcl
-sensor-window:
-	@mkdir -p $(CHECKS_OUT)
-	cd $(PROJECT_ROOT) && status=0; for corner in ss tt ff; do \
-	  SENSOR_CORNER=$$corner SENSOR_REPORTS=$(CHECKS_OUT)/sensor_window/$$corner $(SENSOR_RUN) || status=1; \
-	done; exit $$status
 
 # Static drop of the cluster grid before routing, fed at the bumps of the sign-off configuration
 GRID_DB ?= $(BUILD)/cluster/place.odb
@@ -137,19 +127,6 @@ check-layout-fault:
 	  echo "check-layout-fault: an M3 wire over the sensor was not caught"; exit 1; fi
 	grep -E 'MISS|FAIL' $(FAULT_OUT)/check_layout.log
 	grep -q 'MISS  no M1 to M4 wire or via over the sensor body.*planted_m3 on M3' $(FAULT_OUT)/check_layout.log
-
-# Give the early SS view the late CODE time in a copy of the sensor views, as the single view of each corner did
-sensor-window-fault:
-	@mkdir -p $(FAULT_OUT)/sensor_views
-	cp $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_late_ss.lib $(FAULT_OUT)/sensor_views/
-	sed 's/^library (thermal_sensor_late_ss)/library (thermal_sensor_early_ss)/' \
-	  $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_late_ss.lib > $(FAULT_OUT)/sensor_views/thermal_sensor_early_ss.lib
-	grep -q '^library (thermal_sensor_early_ss)' $(FAULT_OUT)/sensor_views/thermal_sensor_early_ss.lib
-	cd $(PROJECT_ROOT) && if SENSOR_CORNER=ss SENSOR_VIEWS=$(FAULT_OUT)/sensor_views \
-	    SENSOR_REPORTS=$(FAULT_OUT)/sensor_window $(SENSOR_RUN) > $(FAULT_OUT)/sensor_window.log 2>&1; then \
-	  echo "sensor-window-fault: hold timed from the late CODE time was not caught"; exit 1; fi
-	grep -E '^sensor_window: (CLK|hold)|^SENSOR WINDOW' $(FAULT_OUT)/sensor_window.log
-	grep -q '^sensor_window: hold is timed from an early CODE time of 6000.0 ps' $(FAULT_OUT)/sensor_window.log
 
 # Feed each net from one strap of one bump, in a copy of the bump map
 grid-drop-fault:

@@ -39,7 +39,7 @@ source $build/cluster/flow_vars.tcl
 
 # Read the database with the sensor's typical view alone
 # Every other instance's power comes from the power file, so no other view may add its own.
-read_liberty views/thermal_sensor/thermal_sensor_tt.lib
+read_liberty views/thermal_sensor/thermal_sensor_late_tt.lib
 read_db $database
 puts "grid_drop: database $database"
 

@@ -10,6 +10,36 @@ synth = "build/cluster/1_synth.v"
 odb = "$layout"
 gds = "build/cluster/final/bsd_cluster.gds"
 
+# Corners
+# The kit's three corners, and each again with the sensor's other view. The added corners read the kit's cells of
+# the three flavours in use.
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "SS_sensor_early"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*"]
+
+[[corner]]
+name = "TT_sensor_early"
+role = "typical"
+rc = "nom"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*"]
+
+[[corner]]
+name = "FF_sensor_late"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*"]
+
 # Scan flops and chains are added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
@@ -40,12 +70,13 @@ gds = "build/engine/final/bsd_engine.gds"
 lib = { slow = "build/engine/views/bsd_engine_ss.lib", typical = "build/engine/views/bsd_engine_tt.lib", fast = "build/engine/views/bsd_engine_ff.lib" }
 
 # Thermal sensor, a black box with its own views
-# Only one view a corner can be named here, so CODE is timed at its late time (6 ns) at slow and typical and at its
-# early time (2 ns) at fast. make sensor-window times both ends at every corner.
+# Each corner reads one sensor view, so the late view (CODE at 6 ns) serves SS, TT and FF_sensor_late and the early
+# view (CODE at 2 ns) serves FF, SS_sensor_early and TT_sensor_early. Both ends of the window are then timed at
+# every corner.
 [[macro]]
 name = "thermal_sensor"
 lef = "views/thermal_sensor/thermal_sensor.lef"
-lib = { slow = "views/thermal_sensor/thermal_sensor_late_ss.lib", typical = "views/thermal_sensor/thermal_sensor_late_tt.lib", fast = "views/thermal_sensor/thermal_sensor_early_ff.lib" }
+lib = { SS = "views/thermal_sensor/thermal_sensor_late_ss.lib", TT = "views/thermal_sensor/thermal_sensor_late_tt.lib", FF = "views/thermal_sensor/thermal_sensor_early_ff.lib", SS_sensor_early = "views/thermal_sensor/thermal_sensor_early_ss.lib", TT_sensor_early = "views/thermal_sensor/thermal_sensor_early_tt.lib", FF_sensor_late = "views/thermal_sensor/thermal_sensor_late_ff.lib" }
 model = ["sim/macros/thermal_sensor_model.sv"]
 
 [[macro]]
