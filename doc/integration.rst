@@ -379,16 +379,17 @@ two views. ``thermal_sensor_late_CORNER.lib`` gives 6.0 ns and is read with ``re
 then timed against 6.0 ns and hold against 2.0 ns. The flow, the views and the flat timing read both views
 (``flow/scripts/liberty.tcl``), and you should read them the same way.
 
-The sign-off command takes one view of a macro at each corner, so it reads the late view at SS and TT and the
-early view at FF. Its hold check of ``CODE`` at SS and TT and its setup check at FF therefore see the wrong end
-of the window. ``make sensor-window`` times both ends at each corner instead (see below).
+The sign-off command takes one view of a macro at each corner. Its cluster configuration therefore adds three
+corners to the kit's SS, TT and FF, with the same cell libraries and the sensor's other view:
+``SS_sensor_early``, ``TT_sensor_early`` and ``FF_sensor_late``. SS and TT read the late view and FF the early
+one, so each end of the window is timed at every corner in the sign-off's own timing check.
 
 Flat timing and layout checks
 =============================
 
 The sign-off command times each level on its own and reads the engine at the cluster as its Liberty view. Three
-scripts look at both levels together, and a fourth times the sensor's ``CODE`` window on the cluster. You run
-them from the project's root once both levels are routed, with the targets in ``flow/checks.mk``.
+scripts look at both levels together. You run them from the project's root once both levels are routed, with the
+targets in ``flow/checks.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +475,6 @@ and the fast corner and fail if either does.
    * - ``make check-layout``
      - ``scripts/check_layout.tcl``
      - the layout targets below, each as a pass or MISS line
-   * - ``make sensor-window``
-     - ``scripts/sensor_window.tcl``
-     - the sensor's ``CLK`` to ``CODE`` arcs and the worst setup and hold slack through ``CODE``, at SS, TT and FF
    * - ``make grid-drop``
      - ``scripts/grid_power.tcl``, ``scripts/grid_drop.tcl``
      - the static drop of the cluster grid on the placed cluster, fed at the bump map, before routing
@@ -543,17 +541,6 @@ for each engine, registers and SRAMs apart. For each engine it then compares the
 engine's ports with the engine registers behind them. The specification sets no limit on insertion delay or on
 this skew, so both are reported without a bar. The skew of the port registers within each level is judged by
 the sign-off command.
-
-Sensor window
--------------
-
-``sensor_window.tcl`` runs in OpenROAD on ``build/cluster/final/bsd_cluster.odb`` (or ``SENSOR_DB``), one corner
-a session. It reads the kit's libraries of the corner and the sensor's late and early views from
-``views/thermal_sensor`` (or ``SENSOR_VIEWS``), extracts the parasitics and reads the cluster constraints in
-``func`` mode with every clock propagated. It fails unless the ``CLK`` to ``CODE`` arcs are 6.0 ns late and 2.0 ns
-early, every ``CODE`` bit reaches a setup and a hold check, each setup path is timed from at least 6.0 ns and each
-hold path from at most 2.0 ns after ``CLK`` with the derates applied, and no slack is negative. The paths are in
-``build/checks/sensor_window/CORNER``.
 
 Layout targets
 --------------
@@ -622,8 +609,6 @@ script then fails and names the fault.
      - the ``clk`` pin of ``u_engine2`` left open in a copy of the cluster netlist
    * - ``make check-layout-fault``
      - an M3 wire drawn across the sensor in a copy of the cluster database
-   * - ``make sensor-window-fault``
-     - the SS early view given the late 6.0 ns ``CODE`` time in a copy of the sensor views
    * - ``make grid-drop-fault``
      - each rail fed from one strap of one bump, in a copy of the bump map
 
@@ -642,6 +627,4 @@ are the ones that you should plan around.
   commit ``0e0b563`` also added the constraints' 10 fF input load to every engine pin and must not be used.
 * Up to and including cluster-12, the engine's timing views were written without the extracted wires read back
   and read its clock latency 73 ps short at SS. Views from before commit ``1ca0d7a`` must not be used.
-* The sensor's ``CODE`` window is timed at both ends only by ``make sensor-window``. The sign-off command reads
-  one sensor view a corner.
 * Every timing figure rests on the typical-only SRAM views, so it is an estimate.
