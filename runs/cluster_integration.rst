@@ -493,3 +493,32 @@ engine's budgets of ``func`` and ``shift`` as SDC and CSV, the flat timing logs 
 and the sensor's LEF with its early and late views. The planted faults of the flat timing and clock skew scripts
 were caught again with the joined boundary nets (a 500 ps clock read -589.8 ps of setup, and an open engine clock
 left 9,109 clock pins unreached).
+
+Sensor window in the sign-off
+-----------------------------
+
+The sign-off's timing session reads one view of each macro at each corner, so up to commit ``8a8a4a9`` it timed
+the sensor's ``CODE`` at 6.0 ns for setup and hold alike at SS and TT and at 2.0 ns for both at FF, and the own
+script ``scripts/sensor_window.tcl`` stood in for the other end under a ``tool:`` row. The configuration may list
+corners of its own, each with its cell libraries and a macro view by corner name. Commit ``a5926c8`` lists the
+kit's SS, TT and FF and the same three again as ``SS_sensor_early``, ``TT_sensor_early`` and ``FF_sensor_late``,
+which read the sensor's other view. The sign-off run of ``SS_sensor_early`` reads
+``thermal_sensor_early_ss.lib`` with the kit's SS cells, so hold through ``CODE`` is now timed from 2.0 ns and
+setup from 6.0 ns at every corner.
+
+The whole sign-off run on cluster-16 with that configuration (at ``-j 5`` and the lowest priority, beside the
+engine's detailed routing, 83 minutes) ended::
+
+   PASS  slack        108 of 108 items passed, 1587 s
+   PASS  corners      17 of 17 items passed, 1588 s
+   figures: ... setup_slack_ns=0.02119 hold_slack_ns=0.003566 timed_endpoints=82328 ...
+   SIGNOFF PASS bsd_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slack items doubled with the corners, and every figure of the added corners equals that of its kit corner
+(hold +35.2 ps at ``SS_sensor_early``, +13.0 ps at ``FF_sensor_late`` in func), so the worst paths lie elsewhere.
+``signoff/pending`` is now empty, and the own sensor-window script and its planted fault were removed. The
+``--early`` run on the synthesized cluster now takes 122 s against 77 s with three corners.
+
+``make grid-drop`` still read ``thermal_sensor_tt.lib``, a view that was split into its early and late halves
+before cluster-14, so it would have stopped. It reads the late typical view now and passes on cluster-16 (VDD_SNS
+0.545 mV, 0.078%).
