@@ -82,25 +82,27 @@ Closed:
   through them that the flat netlist missed by up to 16 ps. The views now leave the input loads out, the
   cluster scales the engine views' hold constraints by 1.10, and the flat session joins each engine pin's inside
   wire to its cluster net (`scripts/stitch_spef.tcl`).
-* The timing views, mode constraints and sensor-window session read their extracted parasitics back
+* The timing views and mode constraints read their extracted parasitics back
   (`flow/scripts/parasitics.tcl`, with `make parasitics-fault`).
+* The sensor's CODE window is timed at both ends by the sign-off itself. The cluster configuration adds the
+  corners `SS_sensor_early`, `TT_sensor_early` and `FF_sensor_late`, which read the sensor's other view, and the
+  whole sign-off run on cluster-16 with them ends SIGNOFF PASS (30 checks, commit `a5926c8`). `signoff/pending`
+  is empty.
 * Hand-off views (`make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-16`, 40 files with their manifest), the
-  sensor's early and late views with `make sensor-window` standing in for the one end of the CODE window that
-  sign-off cannot time, a cluster abstract that leaves the notch open, the scan shift simulation, flat timing,
+  sensor's early and late views, a cluster abstract that leaves the notch open, the scan shift simulation, flat timing,
   clock skew and the layout check, each with a planted fault.
 
 Open:
 
-* **Release.** `make signoff` has not been run as one command from a clean checkout, and no release note exists.
-  Its parts measured on these runs: the engine to GDS in 1 h 45 min at 8 threads (engine-16), the cluster from
+* **Release.** `make -j2 signoff ENGINE_RUN=engine-17 CLUSTER_RUN=cluster-17` was started at 11:09 UTC on
+  2026-12-25 from a clean checkout of commit `8a8a4a9` with an empty build folder, and no release note exists
+  yet. Its parts measured on earlier runs: the engine to GDS in 1 h 45 min at 8 threads (engine-16), the cluster from
   synthesis to GDS in 2 h 17 min at 14 threads (cluster-16), the hand-off views and flat reports in about 35
   minutes, the cluster's sign-off in 41 minutes and the project's checks in 32 (`make signoff-checks` on
   cluster-16, which passed). `make -j2 signoff` runs the engine's sign-off beside the cluster's layout and the
-  checks beside the cluster's sign-off, so the whole run should take about 5 h 15 min. It has not yet been
-  started.
+  checks beside the cluster's sign-off, so the whole run should take about 5 h 15 min.
 * **Weaknesses.** The engines' clock pins are fed late (their boundary registers come 47 to 164 ps after the
-  spine's at SS), which costs buffers on the spine-to-engine paths and setup on the way back. The sensor's CODE
-  window is timed at both ends only by `make sensor-window` (a `tool:` row in `signoff/pending`). The cluster
+  spine's at SS), which costs buffers on the spine-to-engine paths and setup on the way back. The cluster
   scan shift simulation takes about 27 minutes, so CI runs only the engine's. The two-corner sessions of the
   cluster flow misread hold on the sensor domain, so the cluster's ECO leaves hold into `sns_clk` registers to the
   hold ECO at the fast corner alone, which has no setup view. The hold ECO shortens six M5 supply stripe ends
@@ -117,7 +119,7 @@ pytest. `make picture` also needs `xvfb-run`.
 | `make -j3 test` | The test command that CI runs: model tests, the table builder unit check, lock, design, bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check and its planted fault, `signoff --early` at both levels, the four-state check, the capture check and the scan shift simulation of the placed engine |
 | `make layout-engine`, `make layout-cluster` | Synthesis and the Tcl stages to GDS (floorplan, macros, pins, grid, scan, placement, clock tree, global and detailed routing, at the cluster a hold ECO at the fast corner alone, the ECO on the routed database, then fill and GDS) |
 | `make handoff ENGINE_RUN=... CLUSTER_RUN=...` | Both levels to GDS, and the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode of both levels, the engine's port budgets as SDC and CSV, the flat timing reports, the sensor's early and late views, and a manifest naming the runs |
-| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: layout targets, the flat timing verdicts of the hand-off, clock skew, the sensor's CODE window and the scan shift simulation through every chain |
+| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: layout targets, the flat timing verdicts of the hand-off, clock skew and the scan shift simulation through every chain |
 | `make bumps` | Writes the cluster's bump map for the drop analysis into `signoff/bsd_cluster_bumps.toml` |
 | `make grid-drop` | Judges the cluster grid's static drop on the placed cluster, fed at that bump map, before routing |
 | `make cases` | Writes `tests/cases` again from the model |
