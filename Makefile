@@ -91,9 +91,11 @@ test ci: test-model tables-check bench-engine bench-cluster flow-ci early-engine
 # Every level to GDS, then the sign-off command on each and the project's own checks
 # Each part writes its exit status and only the last step fails, so one miss does not stop the rest. The engine's
 # sign-off needs the engine alone, so make -j2 signoff runs it while the cluster is laid out, and the checks run
-# beside the cluster's sign-off. Flat timing is read from the reports that the hand-off keeps.
+# beside the cluster's sign-off. Flat timing is read from the reports that the hand-off keeps. The layout check
+# reads both sign-off reports for the drop of both levels, and a sign-off run empties its folder first, so that
+# check waits for both runs.
 SIGNOFF_STATUS = $(BUILD)/signoff_status
-.PHONY: signoff-engine signoff-cluster signoff-checks
+.PHONY: signoff-engine signoff-cluster signoff-checks signoff-layout
 signoff-engine: $(BUILD)/engine/final/bsd_engine.gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/bsd_engine.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/engine
@@ -109,16 +111,18 @@ signoff-checks: handoff
 	  grep -H '^FLAT TIMING' $(CHECKS_OUT)/flat/$$corner/flat_timing.log; \
 	  grep -q '^FLAT TIMING PASS$$' $(CHECKS_OUT)/flat/$$corner/flat_timing.log || status=1; \
 	done; \
-	for check in check-layout clock-skew; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	$(MAKE) --no-print-directory clock-skew || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ENGINE_DB=$(BUILD)/engine/final/bsd_engine.odb \
 	  SCAN_CLUSTER_DB=$(BUILD)/cluster/final/bsd_cluster.odb || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/checks
 
-signoff: signoff-engine signoff-cluster signoff-checks
+signoff-layout: signoff-engine signoff-cluster
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory check-layout; echo $$? > $(SIGNOFF_STATUS)/layout
+
+signoff: signoff-engine signoff-cluster signoff-checks signoff-layout
 	@status=0; \
-	for part in engine cluster checks; do \
+	for part in engine cluster checks layout; do \
 	  echo "signoff: $$part exit status $$(cat $(SIGNOFF_STATUS)/$$part)"; \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 ] || status=1; \
 	done; \
