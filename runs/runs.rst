@@ -393,3 +393,27 @@ sign-off run, which extracts its own parasitics.
      - 127960
      - 86%
      - cluster_integration.rst
+   * - engine-17
+     - as engine-15
+     - release run of ``make signoff`` at commit ``8a8a4a9`` from a clean clone; the same layout as engine-16;
+       sign-off run SIGNOFF PASS
+     - +57.5 (sign-off)
+     - 0.0 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 13457
+     - 47%
+     - release.rst
+   * - cluster-17
+     - as cluster-10
+     - release run of ``make signoff`` at commit ``8a8a4a9`` on engine-17's views; the same layout as cluster-16;
+       sign-off run SIGNOFF PASS; flat timing passes; the layout check ran too early in the run and passed after it
+     - +21.2 (sign-off)
+     - 0.0 (sign-off)
+     - +13.0 at FF in func, +3.6 at FF in shift and capture (sign-off)
+     - 0
+     - 0
+     - 127960
+     - 86%
+     - release.rst

@@ -1,0 +1,105 @@
+Release run of commit 8a8a4a9
+=============================
+
+``make signoff`` was run once as one command from a clean clone of commit ``8a8a4a9``, with ``build`` linked to an
+empty folder and nothing else running on the machine except one sign-off probe at the lowest priority during the
+engine's routing::
+
+   make -j2 signoff ENGINE_RUN=engine-17 CLUSTER_RUN=cluster-17 SIGNOFF_CORES=10
+
+It started at 11:09 UTC and ended at 16:28 UTC on 2026-12-25, after 19,127 s (5 h 19 min), with exit status 2
+from make, because the project's checks wrote status 1::
+
+   SIGNOFF PASS bsd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsd_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: engine exit status 0
+   signoff: cluster exit status 0
+   signoff: checks exit status 1
+
+Both levels are signed off. Every project check passed except the layout check, which missed two items::
+
+   check_layout: MISS  cluster signoff report .../signoff/bsd_cluster/report.json is missing, so its ir_drop_pct is unknown
+   check_layout: MISS  static drop of both levels not known
+
+The layout check reads the drop of each level from its sign-off report, and ``make -j2`` ran it beside the
+cluster's sign-off, which empties its folder when it starts. On cluster-16 the checks had been run after that
+level's sign-off, so the order had not shown. ``make check-layout`` run on the same build after the release
+run passed in 25 s, with the drop of both levels at 1.585% (engine 0.344%, cluster 1.241%). Commit ``40ff22c``
+makes the layout check a part of ``make signoff`` of its own that waits for both sign-off runs. That commit has
+not had a release run.
+
+Timeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Notes
+   * - engine-17 to GDS (8 threads)
+     - 13:11
+     - 2 h 02 min, of which detailed routing 53 min and the ECO 50 min
+   * - engine sign-off (``-j 10``, beside the cluster's layout)
+     - 13:29
+     - SIGNOFF PASS, 29 checks, 940 s
+   * - cluster-17 from synthesis to GDS (14 threads)
+     - 15:42
+     - detailed routing about an hour with 2 markers, the ECO 55 min to no violation
+   * - hand-off views and flat timing reports
+     - 15:49
+     - 40 views, FLAT TIMING PASS at SS and FF
+   * - project checks (beside the cluster's sign-off)
+     - 16:23
+     - flat timing, clock skew, sensor window at SS, TT and FF, scan shift of 20 chains; layout check missed
+   * - cluster sign-off (``-j 10``)
+     - 16:28
+     - SIGNOFF PASS, 30 checks, 39 min
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-17
+     - cluster-17
+   * - setup WNS at SS (sign-off)
+     - +57.5 ps
+     - +21.2 ps
+   * - setup TNS
+     - 0
+     - 0
+   * - hold WNS at FF (sign-off)
+     - +9.6 ps
+     - +13.0 ps in func, +3.6 ps in shift and capture
+   * - global-route overflow
+     - 0
+     - 0
+   * - DRC violations (sign-off)
+     - 0
+     - 0
+   * - die area
+     - 29,283 um2
+     - 149,919 um2
+   * - power on the workload at TT
+     - 43.3 mW
+     - 190.9 mW
+   * - static drop (sign-off)
+     - 0.344%
+     - 1.241% (worst rail)
+   * - flat timing, both levels
+     - setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF
+     -
+
+engine-17 and cluster-17 are engine-16 and cluster-16 again. The final netlists are byte for byte the same, and
+so are the DEF files without their header comments and the engine's Liberty views without their dates. Global
+routing reported the same wire length (cluster 563,110 um), and detailed routing and the ECO the same violation
+count at every pass. So every figure and run record of engine-16 and cluster-16 holds for this run, and the
+whole sign-off run on cluster-16 with the sensor window timed at both ends (commit ``a5926c8``, SIGNOFF PASS with
+30 checks and an empty ``signoff/pending``) holds for cluster-17.
+
+At commit ``8a8a4a9`` the sign-off timed the sensor's ``CODE`` at one end of its window at each corner, and the
+``tool:`` row in ``signoff/pending`` stood with ``make sensor-window`` passing in its place (at SS, TT and FF in
+this run). Nothing under that row failed, so the cluster's verdict is SIGNOFF PASS.
