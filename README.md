@@ -14,17 +14,21 @@ drawn by `scripts/layout_picture.tcl` (`make picture`). They show the placed cel
 supply straps dimmed and the SRAMs, engines and sensor labelled. The cluster reads each engine as an abstract, so
 the engines are drawn as outlines.
 
-Both levels are signed off, and flat timing across them passes. The engine's whole `signoff run` ends SIGNOFF PASS
-on run engine-15 and again on engine-16, which `make layout-engine` built from an empty build folder with the
-committed files. The cluster's ends SIGNOFF PASS on run cluster-16 (29 checks passed, 41 minutes), laid out by
-`make layout-cluster` from synthesis on engine-16's views. `make flat-timing` with both levels' netlists and
-extracted parasitics passes at SS and FF, and `make check-layout` passes. The release run of `make signoff` from a
-clean checkout has not been made; see Open. engine-16 ran with the engine's scripts and RTL of commit `7b3e942`
+Both levels are signed off, and flat timing across them passes. Release 1.0 is commit `8a8a4a9` (see
+`CHANGES.rst`). Its release run, `make -j2 signoff ENGINE_RUN=engine-17 CLUSTER_RUN=cluster-17` from a clean clone
+with an empty build folder, took 5 h 19 min and ended SIGNOFF PASS on the engine (29 checks) and on the cluster
+(30 checks), with flat timing, the sensor window, clock skew and the scan shift of every chain passing. Only the
+layout check missed in that run, because it ran before the cluster's sign-off report existed. It passed when run
+after it on the same build, and commit `40ff22c` orders it so (`runs/release.rst`). engine-17 and cluster-17 are
+byte for byte the layouts of engine-16 and cluster-16, so the figures below name both. Since the release, commit
+`a5926c8` has the sign-off time the sensor's CODE window at both ends, and the whole sign-off on cluster-16 passes
+with it and an empty `signoff/pending`. engine-16 ran with the engine's scripts and RTL of commit `7b3e942`
 (unchanged since engine-15, whose record landed in `f0a2adc`), and its views were written again at `0e0b563`
-without the constraints' input loads. cluster-16 ran the flow of `0e0b563` from synthesis (no cluster stage input
-changed up to `b65df20`), and its figures below landed in `38f8c79`. The older runs were recorded in these commits: engine-13 and cluster-06 in `11926ff`,
-cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`, cluster-12 and cluster-13 in `767ae4d`,
-cluster-14 and cluster-15 in `e6403c3`. The README's state is that of the commit that carries it.
+without the constraints' input loads. cluster-16 ran the flow of `0e0b563` from synthesis, and its figures landed
+in `38f8c79`, those of the release run in `18d1eaf`. The older runs were recorded in these commits: engine-13 and
+cluster-06 in `11926ff`, cluster-07 and cluster-08 in `0d136bf`, cluster-10 in `e824bf4`, cluster-12 and
+cluster-13 in `767ae4d`, cluster-14 and cluster-15 in `e6403c3`. The README's state is that of the commit that
+carries it.
 
 ## Targets and results
 
@@ -34,8 +38,8 @@ typical-only SRAM views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, hold +9.6 ps (sign-off) | engine-15, engine-16 |
-| Clock, cluster | 1.111 ns at SS, hold at FF | setup +21.2 ps, hold +13.0 ps in func and +3.6 ps in shift and capture, port skew 17.9 ps (sign-off) | cluster-16 |
+| Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, TNS 0, hold +9.6 ps (sign-off) | engine-16, engine-17 (release run) |
+| Clock, cluster | 1.111 ns at SS, hold at FF | setup +21.2 ps, hold +13.0 ps in func and +3.6 ps in shift and capture, port skew 17.9 ps (sign-off) | cluster-16, cluster-17 (release run) |
 | Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-16 |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
@@ -47,9 +51,9 @@ typical-only SRAM views, so it is an estimate.
 | Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-16 |
 | Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 2 M5 spacing markers after detailed routing and 0 after the ECO's route (5 passes), 0 DRC at sign-off | engine-16, cluster-16 |
 | Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.76%, VSS 1.24%, VDD_SNS 0.16% (sign-off), both levels 1.585% (`make check-layout`) | engine-16, cluster-16 |
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS | engine-15, engine-16 |
-| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS | cluster-16 (and cluster-15 on the earlier views) |
-| Flat timing, both levels | no miss | FLAT TIMING PASS at both corners: setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF, +15.5 ps across the engine boundaries at FF | `make handoff` (flat reports) on engine-16, cluster-16 |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS (29 checks) | engine-15, engine-16, engine-17 (release run at `8a8a4a9`) |
+| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS (30 checks), with the sensor window timed at both ends and nothing pending from `a5926c8` on | cluster-16, cluster-17 (release run at `8a8a4a9`) |
+| Flat timing, both levels | no miss | FLAT TIMING PASS at both corners: setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF, +15.5 ps across the engine boundaries at FF | `make handoff` (flat reports) on engine-16, cluster-16, and in the release run |
 | Power | | engine 43.3 mW, cluster 190.9 mW on the workload at TT | engine-16, cluster-16 |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
@@ -57,6 +61,8 @@ typical-only SRAM views, so it is an estimate.
 
 Closed:
 
+* **Release 1.0** (`CHANGES.rst`): `make signoff` from a clean clone of `8a8a4a9` laid out both levels again
+  (engine-17, cluster-17), wrote the hand-off and signed off both levels in 5 h 19 min (`runs/release.rst`).
 * The specification, interface, review table and integration notes in `doc/`, with the capture mode and its
   TEST_CTRL[0] bit, the cluster grid's estimate and the sizes by unit.
 * The reference model with its encoder and eight generated cases in `tests/cases`, which now carry every chunk's
@@ -94,13 +100,10 @@ Closed:
 
 Open:
 
-* **Release.** `make -j2 signoff ENGINE_RUN=engine-17 CLUSTER_RUN=cluster-17` was started at 11:09 UTC on
-  2026-12-25 from a clean checkout of commit `8a8a4a9` with an empty build folder, and no release note exists
-  yet. Its parts measured on earlier runs: the engine to GDS in 1 h 45 min at 8 threads (engine-16), the cluster from
-  synthesis to GDS in 2 h 17 min at 14 threads (cluster-16), the hand-off views and flat reports in about 35
-  minutes, the cluster's sign-off in 41 minutes and the project's checks in 32 (`make signoff-checks` on
-  cluster-16, which passed). `make -j2 signoff` runs the engine's sign-off beside the cluster's layout and the
-  checks beside the cluster's sign-off, so the whole run should take about 5 h 15 min.
+* **Release run of the present commit.** The release run of `8a8a4a9` ended with status 2 from make, because its
+  layout check ran before the cluster's sign-off report existed. Commit `40ff22c` makes that check wait for both
+  sign-off runs, and `a5926c8` adds the sensor's corners to the cluster's sign-off. Neither has had a release
+  run of its own (about 5 h 20 min).
 * **Weaknesses.** The engines' clock pins are fed late (their boundary registers come 47 to 164 ps after the
   spine's at SS), which costs buffers on the spine-to-engine paths and setup on the way back. The cluster
   scan shift simulation takes about 27 minutes, so CI runs only the engine's. The two-corner sessions of the
@@ -119,7 +122,7 @@ pytest. `make picture` also needs `xvfb-run`.
 | `make -j3 test` | The test command that CI runs: model tests, the table builder unit check, lock, design, bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check and its planted fault, `signoff --early` at both levels, the four-state check, the capture check and the scan shift simulation of the placed engine |
 | `make layout-engine`, `make layout-cluster` | Synthesis and the Tcl stages to GDS (floorplan, macros, pins, grid, scan, placement, clock tree, global and detailed routing, at the cluster a hold ECO at the fast corner alone, the ECO on the routed database, then fill and GDS) |
 | `make handoff ENGINE_RUN=... CLUSTER_RUN=...` | Both levels to GDS, and the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode of both levels, the engine's port budgets as SDC and CSV, the flat timing reports, the sensor's early and late views, and a manifest naming the runs |
-| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: layout targets, the flat timing verdicts of the hand-off, clock skew and the scan shift simulation through every chain |
+| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: the flat timing verdicts of the hand-off, clock skew and the scan shift simulation through every chain, then the layout targets once both sign-off reports exist. It takes about 5 h 20 min on 15 cores |
 | `make bumps` | Writes the cluster's bump map for the drop analysis into `signoff/bsd_cluster_bumps.toml` |
 | `make grid-drop` | Judges the cluster grid's static drop on the placed cluster, fed at that bump map, before routing |
 | `make cases` | Writes `tests/cases` again from the model |
