@@ -402,7 +402,7 @@ pins. The hold ECO tied the four ``tbl_addr[7]`` pins, moved 10 register port cl
 inserted 38 hold buffers and shortened the six stripe ends. The ECO read setup met and hold +10.2 ps, repaired 14
 slew and 3 capacitance misses (18 buffers, 1 resized cell) and inserted 827 hold buffers to its 15 ps margin,
 against 704 on cluster-14: the engine pins now read their true loads and the scaled constraints.
-The ECO routed every net again in 5 passes to no violation in 45 minutes at a peak of 29.5 GB. The run ended at
+The ECO routed every net again to no violation after 17 passes that report a violation count (this record gave 5 before, counting only the passes whose start the router announces) in 45 minutes at a peak of 29.5 GB. The run ended at
 08:39 UTC. Cells and macros cover 127,960 um2 (86% of the core).
 
 cluster-16 sign-off

@@ -43,18 +43,18 @@ typical-only SRAM views, so it is an estimate.
 | Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-16 |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
-| Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16 |
-| SLVT share | at most 28% a level | engine 18.7%, cluster 22.7% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-16 |
+| Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16, engine-17 |
+| SLVT share | at most 28% a level | engine 18.7%, cluster 22.7% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-16, and after the release run |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
 | Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-16 (53,156 cells in all) |
-| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2), cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-16 |
-| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-16 |
-| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 2 M5 spacing markers after detailed routing and 0 after the ECO's route (5 passes), 0 DRC at sign-off | engine-16, cluster-16 |
-| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.76%, VSS 1.24%, VDD_SNS 0.16% (sign-off), both levels 1.585% (`make check-layout`) | engine-16, cluster-16 |
+| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2), cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-16, and the release run |
+| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-16, and the release run |
+| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 2 M5 spacing markers after detailed routing and 0 after the ECO's route (17 passes), 0 DRC at sign-off | engine-16, cluster-16, and the release run |
+| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.76%, VSS 1.24%, VDD_SNS 0.16% (sign-off), both levels 1.585% (`make check-layout`) | engine-16, cluster-16, and the release run |
 | Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS (29 checks) | engine-15, engine-16, engine-17 (release run at `8a8a4a9`) |
 | Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS (30 checks), with the sensor window timed at both ends and nothing pending from `a5926c8` on | cluster-16, cluster-17 (release run at `8a8a4a9`) |
 | Flat timing, both levels | no miss | FLAT TIMING PASS at both corners: setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF, +15.5 ps across the engine boundaries at FF | `make handoff` (flat reports) on engine-16, cluster-16, and in the release run |
-| Power | | engine 43.3 mW, cluster 190.9 mW on the workload at TT | engine-16, cluster-16 |
+| Power | | engine 43.3 mW, cluster 190.9 mW on the workload at TT | engine-16, cluster-16, and the release run |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
 ## What is closed and what is open
