@@ -1,5 +1,78 @@
-Release run of commit 8a8a4a9
-=============================
+Release runs
+============
+
+Each release is made by one ``make signoff`` from a clean clone of its commit, with ``build`` linked to an
+empty folder. The newest run comes first.
+
+Commit d8630b5
+--------------
+
+The run of release 1.1 was made with nothing else running on the machine::
+
+   make -j2 signoff ENGINE_RUN=engine-18 CLUSTER_RUN=cluster-18 SIGNOFF_CORES=10
+
+It started at 17:18 UTC and ended at 21:59 UTC on 2026-12-25, after 16,858 s (4 h 41 min), with exit status 0::
+
+   SIGNOFF PASS bsd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsd_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: engine exit status 0
+   signoff: cluster exit status 0
+   signoff: checks exit status 0
+   signoff: layout exit status 0
+
+The cluster's sign-off ran with the six corners of commit ``a5926c8``, so the sensor's ``CODE`` window was timed
+at both ends, and ``signoff/pending`` was empty. The layout check ran last, as commit ``40ff22c`` orders it, and
+passed::
+
+   check_layout: pass  engine SLVT 9511 of 50991 standard cells, 18.7% (at most 28%)
+   check_layout: pass  cluster SLVT 13638 of 59975 standard cells, 22.7% (at most 28%)
+   check_layout: pass  engine utilization 47.1% (48 +- 1)
+   check_layout: pass  static drop of both levels 1.585% (engine 0.344% and cluster 1.241%, at most 2%)
+   check_layout: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Notes
+   * - engine-18 to GDS (8 threads)
+     - 19:03
+     - 1 h 45 min
+   * - engine sign-off (``-j 10``, beside the cluster's layout)
+     - 19:18
+     - SIGNOFF PASS, 29 checks
+   * - cluster-18 from synthesis to GDS (14 threads)
+     - 21:16
+     - 2 h 11 min, detailed routing ended at 20:24 and the ECO at 21:15
+   * - hand-off views and flat timing reports
+     - 21:22
+     - 40 views, FLAT TIMING PASS at SS and FF
+   * - project checks (beside the cluster's sign-off)
+     - 21:51
+     - flat timing verdicts, clock skew, scan shift of 20 chains and the engine's, SCAN SHIFT PASS
+   * - cluster sign-off (``-j 10``)
+     - 21:59
+     - SIGNOFF PASS, 30 checks, 2,183 s
+   * - layout check
+     - 21:59
+     - PASS
+
+The run was 38 minutes shorter than that of ``8a8a4a9``, mostly in the engine's routing, which in that run had a
+sign-off probe beside it.
+
+engine-18 and cluster-18 are engine-16 and cluster-16 again. The final netlists have the same MD5 sums
+(``8224acaf...`` for the engine, ``2e7e3a74...`` for the cluster), and the DEF files are the same without their
+header comments. The sign-off figures equal those of engine-17 and cluster-17 below::
+
+   figures: ... die_area_um2=29283 ... power_mw=43.31 period_ns=1.111 setup_slack_ns=0.057526 hold_slack_ns=0.00959 ...
+   figures: ... die_area_um2=1.4992e+05 ... power_mw=190.87 period_ns=1.111 setup_slack_ns=0.02119 hold_slack_ns=0.003566 ...
+
+Flat timing gave setup +21.2 ps at SS and hold +9.6 ps at FF. The engines' boundary registers were clocked 47 to
+164 ps after the spine's port registers at SS, as in every run since engine-16.
+
+Commit 8a8a4a9
+--------------
 
 ``make signoff`` was run once as one command from a clean clone of commit ``8a8a4a9``, with ``build`` linked to an
 empty folder and nothing else running on the machine except one sign-off probe at the lowest priority during the
@@ -25,11 +98,11 @@ The layout check reads the drop of each level from its sign-off report, and ``ma
 cluster's sign-off, which empties its folder when it starts. On cluster-16 the checks had been run after that
 level's sign-off, so the order had not shown. ``make check-layout`` run on the same build after the release
 run passed in 25 s, with the drop of both levels at 1.585% (engine 0.344%, cluster 1.241%). Commit ``40ff22c``
-makes the layout check a part of ``make signoff`` of its own that waits for both sign-off runs. That commit has
-not had a release run.
+makes the layout check a part of ``make signoff`` of its own that waits for both sign-off runs. The release
+run of ``d8630b5`` above includes it.
 
 Timeline
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +130,7 @@ Timeline
      - SIGNOFF PASS, 30 checks, 39 min
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1

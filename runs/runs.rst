@@ -417,3 +417,28 @@ sign-off run, which extracts its own parasitics.
      - 127960
      - 86%
      - release.rst
+   * - engine-18
+     - as engine-15
+     - release run of ``make signoff`` at commit ``d8630b5`` from a clean clone; the same layout as engine-16;
+       sign-off run SIGNOFF PASS
+     - +57.5 (sign-off)
+     - 0.0 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 13457
+     - 47%
+     - release.rst
+   * - cluster-18
+     - as cluster-10
+     - release run of ``make signoff`` at commit ``d8630b5`` on engine-18's views; the same layout as cluster-16;
+       sign-off run SIGNOFF PASS with the sensor window timed at both ends; flat timing, scan shift and the layout
+       check pass; make exit status 0
+     - +21.2 (sign-off)
+     - 0.0 (sign-off)
+     - +13.0 at FF in func, +3.6 at FF in shift and capture (sign-off)
+     - 0
+     - 0
+     - 127960
+     - 86%
+     - release.rst
