@@ -93,6 +93,9 @@ endef
   check-floorplan-engine check-floorplan-cluster check-floorplan-fault flow-ci
 
 # Synthesis
+# The netlist is made in a make call of its own before the rest. The flow's Makefile gives the netlist and its SDC
+# as two targets of one recipe, so under -j both run Yosys in the same folder at once, and even without -j the SDC
+# target runs it a second time.
 define synth_rules
 $(BUILD)/$(1)/synth.sha: $$($(call upper,$(1))_VERILOG) $(PROJECT_ROOT)/flow/$(1)/config.mk \
   $(wildcard $(PROJECT_ROOT)/flow/$(1)/synth.tcl) $$($(call upper,$(1))_VIEWS) FORCE
@@ -101,6 +104,7 @@ $(BUILD)/$(1)/synth.sha: $$($(call upper,$(1))_VERILOG) $(PROJECT_ROOT)/flow/$(1
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
 	@echo "flow: synthesizing $(1)"
 	rm -rf $(BUILD)/$(1)/orfs
+	$$(call ORFS,$(1)) $(call ORFS_RESULTS,$(1))/1_2_yosys.v
 	$$(call ORFS,$(1)) synth
 	$$(call ORFS,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-LIB_FILES \
 	  print-PLATFORM_DIR print-TAP_CELL_NAME print-PLACE_SITE print-DESIGN_NAME \
