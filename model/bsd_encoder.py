@@ -194,8 +194,12 @@ def selector_mtf(selectors, groups):
     return coded
 
 
-def write_header(encoding, groups_field=None, selector_count_field=None, selector_codes=None, lengths=None):
-    """Header bytes and the bit offset of each table; the overrides allow illegal headers."""
+def write_header(encoding, groups_field=None, selector_count_field=None, selector_codes=None, lengths=None,
+                 detours=None):
+    """Header bytes and the bit offset of each table; the overrides allow illegal headers.
+
+    detours maps (table, symbol) to lengths that the walk passes through before it reaches the symbol's own.
+    """
     writer = BitWriter()
 
     # write the symbol map
@@ -217,17 +221,19 @@ def write_header(encoding, groups_field=None, selector_count_field=None, selecto
 
     # write each table as a start value and steps
     offsets = []
-    for table_lengths in encoding.lengths if lengths is None else lengths:
+    detours = detours or {}
+    for table, table_lengths in enumerate(encoding.lengths if lengths is None else lengths):
         offsets.append(writer.bits)
         current = table_lengths[0]
         writer.write(current, 5)
-        for length in table_lengths:
-            while current < length:
-                writer.write(0b10, 2)
-                current += 1
-            while current > length:
-                writer.write(0b11, 2)
-                current -= 1
+        for symbol, length in enumerate(table_lengths):
+            for target in (*detours.get((table, symbol), ()), length):
+                while current < target:
+                    writer.write(0b10, 2)
+                    current += 1
+                while current > target:
+                    writer.write(0b11, 2)
+                    current -= 1
             writer.write(0, 1)
     return writer.finish(), offsets
 

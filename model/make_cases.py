@@ -165,6 +165,10 @@ def bad_header_chunks(stream, seed):
         ("start length 0", "length 0", dict(lengths=lengths_with(last, 0, 0))),
         ("length 21", "length 21", dict(lengths=lengths_with(1, 9, 21))),
         ("over-full code", "over-full", dict(lengths=lengths_with(1, longest, encoding.lengths[1][longest] - 1))),
+        # The parser checks each step of a field in a compare of its own. Symbol 12 of table 0 has 7 bits, so the
+        # walk of symbol 13 reaches 0 at its seventh step before it climbs to 6 bits.
+        ("walk through length 0", "length 0", dict(detours={(0, 13): [0]})),
+        ("walk through length 21", "length 21", dict(detours={(3, 18): [21]})),
     )
     chunks = []
     for number, (label, reason, options) in enumerate(variants):

@@ -77,6 +77,78 @@ The cluster draw before and after::
 Both engine mutants that the new tests catch fall to the extra bench, which does not count at a release. With the
 top-level testbench alone the engine stays at 27 and 17.
 
+Third draw
+----------
+
+The CI draw of commit ``65d89d8`` left two new survivors at the cluster level, and a local draw of ``bd2aaf1``,
+whose RTL, bench and cases are those of ``65d89d8``, left the same two:
+
+* survivor 18, ``bsd_regs_core.sv:144``, where ``serve && access_write && (access_address == ADDR_TEST_CTRL)`` is
+  inverted as the condition of ``sns_capture <= access_wdata[0]``
+* survivor 97 (control), ``bsd_tables_parse.sv:227``, where ``walk_value[step] >= 7'sd1`` is stuck at 1
+
+The bench never read or wrote ``TEST_CTRL`` (0x0120). The ``regs`` run now reads it as 0 after reset, writes all
+ones and reads back 1, and checks that the bit holds over reads and over ``ERR_STATUS`` writes with bit 0 low and
+high while ``ERR_STATUS`` is 0. It then clears the bit with a write of bit 0 low, and the bit must stay 0 over
+another ``ERR_STATUS`` write with bit 0 high. The ``resets`` run sets the bit before the register reset alone and
+reads 1 after it, and reads 0 after the core reset that follows.
+
+The parser checks every step of a length field with a compare of its own, and the drawn mutant removes the lower
+bound of step 7 alone. No case walked a length through 0 in the middle of a field. A final length of 0 is seen
+again by step 0 of the next field, so the older ``length 0`` headers cannot show a single missing compare. The
+``bad_headers`` case now has two more headers, each followed by a good chunk. In the first, symbol 13 of table 0
+walks from 7 bits down to 0, which it reaches at step 7, and back up to its own 6 bits. In the second, symbol 18
+of table 3 climbs from 10 bits to 21 and back to 10. ``write_header`` in ``model/bsd_encoder.py`` takes the
+lengths that such a walk passes through as ``detours``. A first version of the walk through 0 reached 0 at step 2,
+and a draw with it still left survivor 97.
+
+You can repeat the draw with this command:
+
+.. code-block:: sh
+
+   signoff run signoff/bsd_cluster.toml -j 4 --only mutants --out build/signoff/mut_cluster
+
+Each mutant was also applied by hand to a copy of the RTL, and the run that should catch it was made there. The
+copy of survivor 97 drops the lower bound for step 7 only, as the drawn mutant does:
+
+.. code-block:: text
+
+    regs, survivor 18:
+    BENCH FAIL t=2144000 cycle=1928 TEST_CTRL after writing all ones (0120) read 00000000, expected 00000001
+    BENCH FAIL 4 mismatches
+
+    bad_headers, survivor 97:
+    BENCH FAIL t=184073000 cycle=165533 stream 4 chunk 37: 32 bytes written, more than the expected 0
+
+Chunk 37 is the walk through 0. Both runs pass on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - all modules
+     - 29 of 30 caught, 1 proved equivalent
+     - 30 of 30 caught, 1 proved equivalent
+   * - control logic
+     - 18 of 20 caught, 3 proved equivalent, 1 set aside
+     - 19 of 20 caught, 3 proved equivalent, 1 set aside
+
+The cluster draw before and after the new tests::
+
+    all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 1 set aside)
+
+    all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control 95 % (at least 70), 19 of 20 caught (3 others proved equivalent, 1 set aside)
+    note: survivor 107 (control): rtl/engine/bsd_eng_limits.sv:180: the case match for 'if (next_wanted && !advanced) begin' stuck at 0, in the logic of u_engine3.u_banks.fetch_index
+
+Survivor 107 is the fetch of the next table's limits that the cluster table below already lists. With the new
+tests the cluster's ``lock``, ``design``, ``bench`` and ``coverage`` checks pass, with lines at 99.438 % and
+branches at 98.678 %. The engine level was not drawn again. Only the lower bound of step 7 is shown to be tested.
+A missing lower bound at any other step would still need a walk that reaches 0 at that step.
+
 Engine survivors
 ----------------
 
@@ -144,6 +216,15 @@ Cluster survivors
      - caught
      - ``returns``: each slot of engine 3 receives a rejected header. With the condition inverted a termination
        waits for tokens that never come, and the run stops on its watchdog.
+   * - ``bsd_regs_core.sv:144``, the condition of the ``TEST_CTRL`` write inverted
+     - caught
+     - ``regs``: ``TEST_CTRL`` must read back 1 after a write of all ones and hold over writes to ``ERR_STATUS``.
+       The mutant loads bit 0 of the held write data in every cycle that serves no ``TEST_CTRL`` write, so a
+       read, whose write data is 0, returns 0.
+   * - ``bsd_tables_parse.sv:227``, the lower bound of step 7 of the length walk stuck at 1
+     - caught
+     - ``bad_headers``: a walk reaches 0 at step 7 and returns to a legal length. The mutant accepts the header
+       and writes bytes where error 7 is expected.
    * - ``bsd_eng_limits.sv:180``, the next-table branch stuck at 0 for ``fetch_index`` in engine 3
      - survived
      - The mutant changes only timing. When a slot is switched in with its next table already known, the

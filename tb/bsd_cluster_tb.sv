@@ -29,6 +29,7 @@ module bsd_cluster_tb;
   localparam logic [15:0] ADDR_SYMBOLS = 16'h0110;
   localparam logic [15:0] ADDR_ABORT = 16'h0114;
   localparam logic [15:0] ADDR_SLOT_BUSY = 16'h0118;
+  localparam logic [15:0] ADDR_TEST_CTRL = 16'h0120;
 
   localparam logic [31:0] ID_VALUE = 32'h42534401;
   localparam logic [31:0] ERROR_RESPONSE = 32'hFFFF_FFFF;
@@ -958,7 +959,8 @@ module bsd_cluster_tb;
         end
       end
     end
-    if (done && address >= 16'h0100 && address <= 16'h0118 && address[1:0] == 2'b00 && rdata == ERROR_RESPONSE) begin
+    if (done && ((address >= 16'h0100 && address <= 16'h0118 && address[1:0] == 2'b00) || address == ADDR_TEST_CTRL)
+        && rdata == ERROR_RESPONSE) begin
       access_error_seen = 1'b1;
     end
     reg_lock = 1'b0;
@@ -1419,6 +1421,25 @@ module bsd_cluster_tb;
     reg_write(ADDR_SNS_CTRL, 32'h0000_0081);
     reg_expect(ADDR_SNS_CTRL, 32'h0000_0081, "SNS_CTRL");
 
+    // Set and clear TEST_CTRL around other core writes
+    // ERR_STATUS is 0 here, so its writes clear nothing. Each of them carries bit 0 low or high, to show
+    // that only a write to 0x0120 moves the bit.
+    reg_expect(ADDR_TEST_CTRL, 32'd0, "TEST_CTRL after reset");
+    reg_write(ADDR_TEST_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TEST_CTRL, 32'h0000_0001, "TEST_CTRL after writing all ones");
+    reg_write(ADDR_ERR_STATUS, 32'h0000_FFFE);
+    reg_expect(ADDR_TEST_CTRL, 32'h0000_0001, "TEST_CTRL after a core write with bit 0 low");
+    reg_write(ADDR_ERR_STATUS, 32'h0000_0001);
+    reg_expect(ADDR_TEST_CTRL, 32'h0000_0001, "TEST_CTRL after a core write with bit 0 high");
+    reg_expect(ADDR_ERR_STATUS, 32'd0, "ERR_STATUS with TEST_CTRL set");
+    reg_expect(ADDR_CHUNKS, 32'd0, "CHUNKS with TEST_CTRL set");
+    reg_expect(ADDR_TEST_CTRL, 32'h0000_0001, "TEST_CTRL after core reads");
+    reg_write(ADDR_TEST_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_TEST_CTRL, 32'd0, "TEST_CTRL after writing bit 0 low");
+    reg_write(ADDR_ERR_STATUS, 32'h0000_0001);
+    reg_expect(ADDR_TEST_CTRL, 32'd0, "TEST_CTRL cleared, after a core write with bit 0 high");
+    $display("t=%0t TEST_CTRL set, held and cleared", $time);
+
     // Access registers against traffic
     schedule_case(1);
     settle_run_limit(20, 200000);
@@ -1546,11 +1567,13 @@ module bsd_cluster_tb;
     // Register reset alone in mid-traffic
     reg_write(ADDR_OT_THRESH, 32'h0000_0ABC);
     reg_write(ADDR_SNS_CTRL, 32'h0000_0051);
+    reg_write(ADDR_TEST_CTRL, 32'h0000_0001);
     wait (chunks_ended >= 2);
     chunks_mark = chunks_ended;
     reg_reset(REG_RESET_CYCLES);
     reg_expect(ADDR_OT_THRESH, 32'h0000_0FFF, "OT_THRESH in the first cycle after reg_rst_n");
     reg_expect(ADDR_SNS_CTRL, 32'h0000_0081, "SNS_CTRL after reg_rst_n");
+    reg_expect(ADDR_TEST_CTRL, 32'h0000_0001, "TEST_CTRL kept over reg_rst_n");
     reg_read(ADDR_CHUNKS, rdata);
     if (int'(rdata) < chunks_mark || int'(rdata) > chunks_ended + 4) begin
       fail($sformatf("CHUNKS read %0d after reg_rst_n, %0d to %0d seen at the write port", rdata, chunks_mark,
@@ -1582,6 +1605,7 @@ module bsd_cluster_tb;
     if (int'(rdata) > chunks_ended + 4 || int'(rdata) < 0) begin
       fail($sformatf("CHUNKS read %0d after rst_n, %0d chunks seen since", rdata, chunks_ended));
     end
+    reg_expect(ADDR_TEST_CTRL, 32'd0, "TEST_CTRL after rst_n");
     check_status(1'b0);
     if (access_error_seen) begin
       reg_write(ADDR_STATUS, 32'h0000_0004);

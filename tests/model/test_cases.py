@@ -72,7 +72,7 @@ def test_workload_shape():
 def test_bad_headers_shape():
     chunks, expected = load("bad_headers")
     stream4 = [line for line in expected if line[0] == 4]
-    assert [line[1] for line in stream4] == [BAD_HEADER, 0] * 12
+    assert [line[1] for line in stream4] == [BAD_HEADER, 0] * 14
     assert {line[0] for line in expected} == {4, 5, 6, 7}
     assert all(line[1] == 0 for line in expected if line[0] != 4)
 
