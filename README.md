@@ -142,4 +142,4 @@ one of commit `57251e5` in 18 minutes beside the cluster's clock tree and global
 commit `a6fb238` in 20 minutes at the lowest priority beside a cluster sign-off run at 14 jobs. The clean checkout
 of `e6403c3`, with an empty HOME on an idle machine, passed in 18 minutes, that of `28682aa` in 25 minutes at the
 lowest priority beside the cluster's detailed routing at 14 threads, that of `c817cde` in 19 minutes on an idle machine, and that of `9523a3c`, with the sensor's added corners in
-the early sign-off, in 18 minutes on an idle machine. That of `771e2af`, the record of release 1.1, passed in 14 minutes on an idle machine. The CI run of `65d89d8` failed, because the flow's synthesis rule ran Yosys twice at once in one folder (`runs/ci_synthesis.rst`). With the fix, the clean checkout of `42024a8` passed in 16 minutes beside a release run and a mutant draw.
+the early sign-off, in 18 minutes on an idle machine. That of `771e2af`, the record of release 1.1, passed in 14 minutes on an idle machine. The CI run of `65d89d8` failed, because the flow's synthesis rule ran Yosys twice at once in one folder (`runs/ci_synthesis.rst`). With the fix, the clean checkout of `42024a8` passed in 16 minutes beside a release run and a mutant draw. That of `57f4a5e`, which adds the TEST_CTRL checks and the length walks through 0 and 21 (`runs/mutants.rst`), passed in 21 minutes at a lower priority beside the engine routing of a release run, and its cluster draw left only survivor 107.
