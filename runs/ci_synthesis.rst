@@ -38,8 +38,10 @@ before it calls ``synth``. The second call finds both files up to date.
      - 1
    * - CI trial, clean clone, empty HOME
      - pass, 842 s, idle machine
-     - pass, 934 s, beside the release run of ``42024a8`` and a mutant draw
+     - pass, 934 s, beside a release run and a mutant draw
 
 The engine's netlist from the new rule (``make -j3 synth-engine`` in a scratch copy) equals the netlist of the
-release run of ``d8630b5`` once the checkout path is taken out of both. The cluster's is compared in the release
-run of ``42024a8`` (``runs/release.rst``).
+release run of ``d8630b5`` once the checkout path is taken out of both. The release run of ``bd2aaf1``, whose flow is that
+of ``42024a8``, synthesized each level once, and its final netlists of both levels equal those of the release run of
+``d8630b5`` (``runs/release.rst``). The synthesis netlist of the cluster from before the fix was lost with its
+machine, so it was compared only through the final netlist.

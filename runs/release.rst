@@ -4,6 +4,77 @@ Release runs
 Each release is made by one ``make signoff`` from a clean clone of its commit, with ``build`` linked to an
 empty folder. The newest run comes first.
 
+Commit bd2aaf1
+--------------
+
+The run of release 1.2 was made from a clean clone of ``bd2aaf1``, whose flow is that of ``42024a8``, on a new
+machine with an empty build folder::
+
+   make -j2 signoff ENGINE_RUN=engine-19 CLUSTER_RUN=cluster-19 SIGNOFF_CORES=10
+
+It started at 23:18 UTC on 2026-12-25 and ended at 05:29 UTC on 2026-12-26, after 22,224 s (6 h 10 min), with exit
+status 0::
+
+   SIGNOFF PASS bsd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsd_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: engine exit status 0
+   signoff: cluster exit status 0
+   signoff: checks exit status 0
+   signoff: layout exit status 0
+
+Each level was synthesized once. The layout check ran last and passed::
+
+   check_layout: pass  engine SLVT 9511 of 50991 standard cells, 18.7% (at most 28%)
+   check_layout: pass  cluster SLVT 13638 of 59975 standard cells, 22.7% (at most 28%)
+   check_layout: pass  engine utilization 47.1% (48 +- 1)
+   check_layout: pass  static drop of both levels 1.585% (engine 0.344% and cluster 1.241%, at most 2%)
+   check_layout: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Notes
+   * - engine-19 to GDS (8 threads)
+     - 01:15
+     - 1 h 56 min, detailed routing ended at 00:22 and the ECO at 01:14, with a CI trial at a lower priority
+       beside it from 00:34 to 00:55
+   * - engine sign-off (``-j 10``, beside the cluster's layout)
+     - 01:34
+     - SIGNOFF PASS, 29 checks
+   * - cluster-19 from synthesis to GDS (14 threads)
+     - 04:20
+     - detailed routing ended at 03:06 and the ECO at 04:19
+   * - hand-off views and flat timing reports
+     - 04:31
+     - 40 views, FLAT TIMING PASS at SS and FF
+   * - project checks (beside the cluster's sign-off)
+     - 05:22
+     - flat timing verdicts, clock skew, scan shift of 20 chains and the engine's, SCAN SHIFT PASS
+   * - cluster sign-off (``-j 10``)
+     - 05:28
+     - SIGNOFF PASS, 30 checks, 57 min
+   * - layout check
+     - 05:29
+     - PASS
+
+The run was 89 minutes longer than that of ``d8630b5``. The cluster's ECO took 71 minutes against 51, its
+detailed route needing 19 passes on stubborn tiles to reach no violation, and the cluster's sign-off took 57
+minutes against 36 beside the scan shift simulation. The engine's routing shared the machine with a CI trial.
+
+engine-19 and cluster-19 are engine-18 and cluster-18 again. The final netlists have the same MD5 sums
+(``8224acaf...`` for the engine, ``2e7e3a74...`` for the cluster). The engine's netlist from synthesis equals that
+of the scratch test in ``runs/ci_synthesis.rst`` once the checkout path is taken out (``959616e1...``). The DEF
+files of this run have the sums ``8e524144...`` (engine) and ``d174398b...`` (cluster), for comparison with later
+runs. The sign-off figures equal those of engine-18 and cluster-18::
+
+   figures: ... die_area_um2=29283 ... power_mw=43.31 period_ns=1.111 setup_slack_ns=0.057526 hold_slack_ns=0.00959 ...
+   figures: ... die_area_um2=1.4992e+05 ... power_mw=190.87 period_ns=1.111 setup_slack_ns=0.02119 hold_slack_ns=0.003566 ...
+
+Flat timing gave setup +21.2 ps at SS and hold +9.6 ps at FF. The run used the bench of ``bd2aaf1``, so its
+mutant draw at the cluster still left survivors 18 and 97, which the later tests catch (``runs/mutants.rst``).
+
 Commit d8630b5
 --------------
 

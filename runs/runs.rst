@@ -442,3 +442,28 @@ sign-off run, which extracts its own parasitics.
      - 127960
      - 86%
      - release.rst
+   * - engine-19
+     - as engine-15
+     - release run of ``make signoff`` at commit ``bd2aaf1`` from a clean clone, Yosys run once; the same final
+       netlist as engine-18; sign-off run SIGNOFF PASS
+     - +57.5 (sign-off)
+     - 0.0 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 13457
+     - 47%
+     - release.rst
+   * - cluster-19
+     - as cluster-10
+     - release run of ``make signoff`` at commit ``bd2aaf1`` on engine-19's views, Yosys run once; the same final
+       netlist as cluster-18; sign-off run SIGNOFF PASS with the sensor window timed at both ends; flat timing, scan shift and the layout
+       check pass; make exit status 0
+     - +21.2 (sign-off)
+     - 0.0 (sign-off)
+     - +13.0 at FF in func, +3.6 at FF in shift and capture (sign-off)
+     - 0
+     - 0
+     - 127960
+     - 86%
+     - release.rst

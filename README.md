@@ -14,13 +14,16 @@ drawn by `scripts/layout_picture.tcl` (`make picture`). They show the placed cel
 supply straps dimmed and the SRAMs, engines and sensor labelled. The cluster reads each engine as an abstract, so
 the engines are drawn as outlines.
 
-Both levels are signed off, and flat timing across them passes. Release 1.1 is commit `d8630b5` (see
-`CHANGES.rst`). Its release run, `make -j2 signoff ENGINE_RUN=engine-18 CLUSTER_RUN=cluster-18` from a clean clone
+Both levels are signed off, and flat timing across them passes. Release 1.2 is commit `bd2aaf1` (see
+`CHANGES.rst`). It differs from release 1.1 (`d8630b5`) only in its build, which runs Yosys once a level. Its
+release run, `make -j2 signoff ENGINE_RUN=engine-19 CLUSTER_RUN=cluster-19` from a clean clone on a new machine with
+an empty build folder, took 6 h 10 min and ended with exit status 0, with SIGNOFF PASS on both levels and every
+project check passing. Its final netlists equal those of release 1.1. Release 1.1 is commit `d8630b5`. Its release run, `make -j2 signoff ENGINE_RUN=engine-18 CLUSTER_RUN=cluster-18` from a clean clone
 with an empty build folder, took 4 h 41 min and ended with exit status 0: SIGNOFF PASS on the engine (29 checks)
 and on the cluster (30 checks, with the sensor's CODE window timed at both ends and nothing pending), and flat
 timing, clock skew, the scan shift of every chain and the layout targets passing (`runs/release.rst`). Release 1.0
 (commit `8a8a4a9`, engine-17 and cluster-17) signed off both levels too, but its layout check ran too early and make
-ended with status 2. engine-17, engine-18, cluster-17 and cluster-18 are byte for byte the layouts of engine-16
+ended with status 2. engine-17 to engine-19 and cluster-17 to cluster-19 are byte for byte the layouts of engine-16
 and cluster-16, so the figures below name those runs. engine-16 ran with the engine's scripts and RTL of commit
 `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and its views were written again at
 `0e0b563` without the constraints' input loads. cluster-16 ran the flow of `0e0b563` from synthesis, and its
@@ -37,32 +40,38 @@ typical-only SRAM views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, TNS 0, hold +9.6 ps (sign-off) | engine-16, engine-18 (release run) |
-| Clock, cluster | 1.111 ns at SS, hold at FF | setup +21.2 ps, hold +13.0 ps in func and +3.6 ps in shift and capture, port skew 17.9 ps (sign-off) | cluster-16, cluster-18 (release run) |
+| Clock, engine | 1.111 ns at SS, hold at FF | setup +57.5 ps, TNS 0, hold +9.6 ps (sign-off) | engine-16, engine-18 and engine-19 (release runs) |
+| Clock, cluster | 1.111 ns at SS, hold at FF | setup +21.2 ps, hold +13.0 ps in func and +3.6 ps in shift and capture, port skew 17.9 ps (sign-off) | cluster-16, cluster-18 and cluster-19 (release runs) |
 | Sustained rate | 3.0 symbols a cycle | 3.381 symbols a cycle | bench `workload` in the sign-off bench check of cluster-16 |
 | Stream switch | at most 12 cycles | 11 cycles on every switch | engine unit check (`tests/engine`, 31 runs pass), run on commit `007e935` |
 | Maximal header | at most 6,000 cycles | 4,545 cycles (5,789 with slow credits) | table builder unit check (`tests/tables`) in the CI trial of `767ae4d` |
 | Engine utilization | 48% | 47% on the routed layout | engine-15, engine-16, engine-18 |
-| SLVT share | at most 28% a level | engine 18.7%, cluster 22.7% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-16, and in the release run |
+| SLVT share | at most 28% a level | engine 18.7%, cluster 22.7% of the standard cells on the routed layouts | `make check-layout` on engine-16, cluster-16, and in the release runs |
 | Cells, engine | about 25,000 (ceiling 75,000 for the size check) | 46,559 after synthesis | engine-16, sign-off size check |
 | Cells, spine | about 17,000 (ceiling 51,000) | 48,701 after synthesis, buffers and ties aside (sign-off size check) | cluster-16 (53,156 cells in all) |
-| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2), cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-16, and the release run |
-| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-16, and the release run |
-| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 2 M5 spacing markers after detailed routing and 0 after the ECO's route (17 passes), 0 DRC at sign-off | engine-16, cluster-16, and the release run |
-| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.76%, VSS 1.24%, VDD_SNS 0.16% (sign-off), both levels 1.585% (`make check-layout`) | engine-16, cluster-16, and the release run |
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS (29 checks) | engine-15, engine-16, engine-18 (release run at `d8630b5`) |
-| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS (30 checks), with the sensor window timed at both ends and nothing pending | cluster-16, cluster-18 (release run at `d8630b5`) |
-| Flat timing, both levels | no miss | FLAT TIMING PASS at both corners: setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF, +15.5 ps across the engine boundaries at FF | `make handoff` (flat reports) on engine-16, cluster-16, and in the release run |
-| Power | | engine 43.3 mW, cluster 190.9 mW on the workload at TT | engine-16, cluster-16, and the release run |
+| Die | engine at most 29,500 um2, cluster at most 151,000 um2 | engine 169.992 x 172.260 um (29,283 um2), cluster 420.012 x 356.940 um (149,919 um2) | engine-16, cluster-16, and the release runs |
+| Global-route overflow | none | engine 0, cluster 0 | engine-16, cluster-16, and the release runs |
+| Detailed-route violations | none | engine 0 (7 passes, and 7 after the ECO), cluster 2 M5 spacing markers after detailed routing and 0 after the ECO's route (17 passes), 0 DRC at sign-off | engine-16, cluster-16 (in the release run of `bd2aaf1` the cluster's ECO route took 19 passes to reach 0) |
+| Static IR drop | 0.5% engine, 1.5% cluster grid, 2% both levels | engine 0.34%, cluster VDD 0.76%, VSS 1.24%, VDD_SNS 0.16% (sign-off), both levels 1.585% (`make check-layout`) | engine-16, cluster-16, and the release runs |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS (29 checks) | engine-15, engine-16, engine-18 and engine-19 (release runs at `d8630b5` and `bd2aaf1`) |
+| Sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS (30 checks), with the sensor window timed at both ends and nothing pending | cluster-16, cluster-18 and cluster-19 (release runs at `d8630b5` and `bd2aaf1`) |
+| Flat timing, both levels | no miss | FLAT TIMING PASS at both corners: setup +21.2 ps at SS, hold +35.2 ps at SS and +9.6 ps at FF, +15.5 ps across the engine boundaries at FF | `make handoff` (flat reports) on engine-16, cluster-16, and in the release runs |
+| Power | | engine 43.3 mW, cluster 190.9 mW on the workload at TT | engine-16, cluster-16, and the release runs |
 | Capture check | the sensor domain holds through at-speed capture | holds through 8 at-speed trials; clocked by every slow and shift pulse | `make capture-check` in the CI trial of `767ae4d` |
 
 ## What is closed and what is open
 
 Closed:
 
-* **Release 1.1** (`CHANGES.rst`): `make signoff` from a clean clone of `d8630b5` laid out both levels again
-  (engine-18, cluster-18), wrote the hand-off, signed off both levels and passed every project check in 4 h 41 min,
-  with exit status 0 (`runs/release.rst`). Commits after `d8630b5` change only records and documents.
+* **Release 1.2** (`CHANGES.rst`): `make signoff` from a clean clone of `bd2aaf1` laid out both levels again
+  (engine-19, cluster-19), wrote the hand-off, signed off both levels and passed every project check in 6 h 10 min,
+  with exit status 0 (`runs/release.rst`). Commits after `bd2aaf1` add bench tests and records and change no RTL,
+  constraint or flow file.
+* The build runs Yosys once a level, so CI no longer fails when two synthesis runs share a folder
+  (`runs/ci_synthesis.rst`).
+* The cluster's mutant draw catches 30 of 30 over all modules and 19 of 20 in control logic, after the bench
+  gained TEST_CTRL checks and two length walks through 0 and 21 (`runs/mutants.rst`).
+* Release 1.1 (commit `d8630b5`, engine-18 and cluster-18) signed off both levels in 4 h 41 min with exit status 0.
 * Release 1.0 (commit `8a8a4a9`) signed off both levels in its release run, whose layout check ran too early.
 * The specification, interface, review table and integration notes in `doc/`, with the capture mode and its
   TEST_CTRL[0] bit, the cluster grid's estimate and the sizes by unit.
@@ -121,7 +130,7 @@ pytest. `make picture` also needs `xvfb-run`.
 | `make -j3 test` | The test command that CI runs: model tests, the table builder unit check, lock, design, bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check and its planted fault, `signoff --early` at both levels, the four-state check, the capture check and the scan shift simulation of the placed engine |
 | `make layout-engine`, `make layout-cluster` | Synthesis and the Tcl stages to GDS (floorplan, macros, pins, grid, scan, placement, clock tree, global and detailed routing, at the cluster a hold ECO at the fast corner alone, the ECO on the routed database, then fill and GDS) |
 | `make handoff ENGINE_RUN=... CLUSTER_RUN=...` | Both levels to GDS, and the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode of both levels, the engine's port budgets as SDC and CSV, the flat timing reports, the sensor's early and late views, and a manifest naming the runs |
-| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: the flat timing verdicts of the hand-off, clock skew and the scan shift simulation through every chain, then the layout targets once both sign-off reports exist. It took 4 h 41 min and 5 h 19 min on 15 cores in the two release runs |
+| `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off, then `signoff run` on the engine (beside the cluster's layout) and on the cluster, and the project's own checks: the flat timing verdicts of the hand-off, clock skew and the scan shift simulation through every chain, then the layout targets once both sign-off reports exist. It took 4 h 41 min, 5 h 19 min and 6 h 10 min on 15 cores in the three release runs |
 | `make bumps` | Writes the cluster's bump map for the drop analysis into `signoff/bsd_cluster_bumps.toml` |
 | `make grid-drop` | Judges the cluster grid's static drop on the placed cluster, fed at that bump map, before routing |
 | `make cases` | Writes `tests/cases` again from the model |
