@@ -23,8 +23,10 @@ with an empty build folder, took 4 h 41 min and ended with exit status 0: SIGNOF
 and on the cluster (30 checks, with the sensor's CODE window timed at both ends and nothing pending), and flat
 timing, clock skew, the scan shift of every chain and the layout targets passing (`runs/release.rst`). Release 1.0
 (commit `8a8a4a9`, engine-17 and cluster-17) signed off both levels too, but its layout check ran too early and make
-ended with status 2. engine-17 to engine-19 and cluster-17 to cluster-19 are byte for byte the layouts of engine-16
-and cluster-16, so the figures below name those runs. engine-16 ran with the engine's scripts and RTL of commit
+ended with status 2. engine-17, engine-18, cluster-17 and cluster-18 are byte for byte the layouts of engine-16
+and cluster-16, engine-19 and cluster-19 have the same final netlists
+(by MD5) and the same sign-off figures, and their DEF files were not compared with those of engine-16 and
+cluster-16, which were lost with an earlier machine. The figures below name those runs, engine-16 ran with the engine's scripts and RTL of commit
 `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and its views were written again at
 `0e0b563` without the constraints' input loads. cluster-16 ran the flow of `0e0b563` from synthesis, and its
 figures landed in `38f8c79`, those of the release runs in `18d1eaf` and in the commit that carries this README. The older runs were recorded in these commits: engine-13 and
@@ -118,6 +120,7 @@ Open:
   under the notch pins on the routed database, which the grid stage should do itself.
   The engine's timing views carry no derates, so the cluster scales their hold checks by 1.10 and uses their setup
   checks as written.
+  The bench shows the parser's lower bound on a length walk only at step 7 of its window (`runs/mutants.rst`).
 
 ## Running it
 
