@@ -24,9 +24,9 @@ and on the cluster (30 checks, with the sensor's CODE window timed at both ends 
 timing, clock skew, the scan shift of every chain and the layout targets passing (`runs/release.rst`). Release 1.0
 (commit `8a8a4a9`, engine-17 and cluster-17) signed off both levels too, but its layout check ran too early and make
 ended with status 2. engine-17, engine-18, cluster-17 and cluster-18 are byte for byte the layouts of engine-16
-and cluster-16, engine-19 and cluster-19 have the same final netlists
+and cluster-16. engine-19 and cluster-19 have the same final netlists
 (by MD5) and the same sign-off figures, and their DEF files were not compared with those of engine-16 and
-cluster-16, which were lost with an earlier machine. The figures below name those runs, engine-16 ran with the engine's scripts and RTL of commit
+cluster-16, which were lost with an earlier machine. The figures below name those runs. engine-16 ran with the engine's scripts and RTL of commit
 `7b3e942` (unchanged since engine-15, whose record landed in `f0a2adc`), and its views were written again at
 `0e0b563` without the constraints' input loads. cluster-16 ran the flow of `0e0b563` from synthesis, and its
 figures landed in `38f8c79`, those of the release runs in `18d1eaf` and in the commit that carries this README. The older runs were recorded in these commits: engine-13 and
