@@ -131,3 +131,70 @@ foreach swire [$sensor_supply getSWires] {
 }
 $supply_pin setPlacementStatus FIRM
 puts "flow: VDD_SNS pin on [llength [$supply_pin getBoxes]] M9 straps"
+
+# Shorten the supply stripes that end just short of a port pin
+# The M5 stripes stop 0.11 um below the pins on the notch's south edge. Where a pin sits on a stripe's line or
+# beside it, the router leaves a spacing marker against the stripe's last via stack that its passes never clear.
+# Ending such a stripe at its via stack one row lower clears it, and the top row's rail is still fed by the
+# stripes on either side. Only upright stripes below a pin occur.
+set stripe_reach [ord::microns_to_dbu 0.5]
+set stripe_side [ord::microns_to_dbu 0.1]
+set row_height [ord::microns_to_dbu 0.27]
+set pin_boxes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] [list $bterm [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set trimmed 0
+foreach supply {VDD VSS} {
+  set stacks {}
+  set stripes {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+        lappend stacks $box
+      } elseif {[$box getWireShapeType] eq "STRIPE" && [dict exists $pin_boxes [[$box getTechLayer] getName]]} {
+        lappend stripes [list $swire $box]
+      }
+    }
+  }
+  foreach stripe $stripes {
+    lassign $stripe swire box
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach pin [dict get $pin_boxes [[$box getTechLayer] getName]] {
+      lassign $pin bterm px0 py0 px1 py1
+      if {$px1 < $x0 - $stripe_side || $px0 > $x1 + $stripe_side} continue
+      if {$py0 < $y1 || $py0 - $y1 >= $stripe_reach} continue
+      if {$y1 - $y0 <= $x1 - $x0} {
+        error "pdn: pin [$bterm getName] sits at the end of a $supply stripe that is not upright"
+      }
+
+      # End the stripe at the top of its via stack one row lower, and take off the stacks above with their M3 fill
+      set new_y1 $y0
+      set removed {}
+      foreach via $stacks {
+        if {[$via xMin] < $x0 || [$via xMax] > $x1 || [$via yMax] <= $y0 || [$via yMin] >= $y1} continue
+        if {[$via yMax] <= $y1 - $row_height} {
+          set new_y1 [expr {max($new_y1, [$via yMax])}]
+        } else {
+          lappend removed $via
+        }
+      }
+      set layer [$box getTechLayer]
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $new_y1 [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach via $removed {
+        odb::dbSBox_destroy $via
+      }
+      incr trimmed
+      puts "flow: ended the [$layer getName] $supply stripe at x [ord::dbu_to_microns $x0] below\
+        [$bterm getName] at y [ord::dbu_to_microns $new_y1], [llength $removed] shapes off"
+      break
+    }
+  }
+}
+puts "flow: $trimmed supply stripe ends shortened"
