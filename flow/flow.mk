@@ -42,7 +42,7 @@ ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # Stage scripts, in flow order
 # Ahead of its ECO, the cluster repairs hold at the fast corner alone, for the registers of its divided clock.
-STAGES := floorplan macros pins pdn scan_replace place cts groute droute eco_hold eco finish
+STAGES := floorplan macros pins pdn scan_replace place cts groute droute eco_hold eco vt finish
 STAGES_engine := $(filter-out eco_hold,$(STAGES))
 STAGES_cluster := $(STAGES)
 previous_floorplan := 1_synth.v
@@ -57,7 +57,8 @@ previous_droute := groute.odb
 previous_eco := droute.odb
 previous_eco_cluster := eco_hold.odb
 previous_eco_hold := droute.odb
-previous_finish := eco.odb
+previous_vt := eco.odb
+previous_finish := vt.odb
 
 # Script of each stage, where a level runs its own
 # The cluster's ECO starts from its hold ECO and leaves the divided clock's hold to it.
@@ -82,6 +83,7 @@ STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $
   $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
   $(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),$(PROJECT_ROOT)/flow/scripts/modes.tcl)
 
+  $(if $(filter vt,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/scripts/parasitics.tcl) \
 # Write a stamp from the content of its inputs, and touch it only when that content changes
 define write_stamp
 	@mkdir -p $(@D)
@@ -139,15 +141,15 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	done)
 endef
 
-# Parasitics of the routed database, extracted in a session of their own for the ECO
+# Parasitics of a routed database, extracted in a session of their own for the stage after it
 define extract_rule
-$(BUILD)/$(1)/droute.spef: $(BUILD)/$(1)/droute.odb $(PROJECT_ROOT)/flow/scripts/extract.tcl
-	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) EXTRACT_STAGE=droute \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/scripts/extract.tcl
+$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).odb $(PROJECT_ROOT)/flow/scripts/extract.tcl
+	cd $(PROJECT_ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) EXTRACT_STAGE=$(2) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1)) -log $(BUILD)/$(1)/logs/extract_$(2).log flow/scripts/extract.tcl
 endef
 
 $(foreach level,engine cluster,$(eval $(call synth_rules,$(level))))
-$(foreach level,engine cluster,$(eval $(call extract_rule,$(level))))
+$(foreach level,engine cluster,$(foreach stage,droute eco,$(eval $(call extract_rule,$(level),$(stage)))))
 $(foreach level,engine cluster,$(foreach stage,$(STAGES_$(level)),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # Views of each level, one corner per session
