@@ -182,3 +182,145 @@ A second review worked six cases through the revised plan. Each settled rule is 
 The top-level run ``returns`` also goes back to slots whose lists are in the shadow, but the restore is then
 chosen in the cycle in which the shadow's last word is written back. It exercises the bypass path and never a
 stale SRAM word, which is why case 1 rests on the engine unit check.
+
+Clock distribution review
+=========================
+
+The clock distribution of release 1.3 (section Clock tree of the cluster specification) was reviewed before its
+first layout run by a reviewer who had only the requirements, the specification and the new section. The
+reviewer worked the engines' arrivals at SS and FF across the boundary with the derates and common path
+pessimism removal, the test modes, the ``sns_clk`` divider and the sensor's clock pin, ``reg_clk``, the delay
+buffers that make the spine's tree later, and the arithmetic of the section. The section was then revised, and
+the table gives each finding with the change that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - The spread of the spine's registers met its 150 ps only because the ``sns_clk`` divider flop, fed 202 ps
+       ahead of the spine's mean so that the divided clock's registers lined up, was left out of the count.
+       Counted, the spread was 247.4 ps (trial CT-4).
+     - high
+     - The divider stays on the register tree at the spine's mean like any register, and is counted. The
+       ``sns_clk`` registers then come about 210 ps after the spine's mean on their own clock at 20 ns, and the
+       paths between the two clocks are timed by the sign-off as before.
+     - ``make clock-skew``, which counts every register that ``clk`` clocks itself, the divider included;
+       trial CT-7 at the clock tree stage
+     - met at the clock tree stage in trial CT-8: 64.5 ps with the divider, the ``sns_clk`` registers 210.8 ps after the spine's mean
+   * - C2
+     - The section listed the sensor's ``CLK`` pin among the feeds from the spine's ``clk`` tree, where its 1.5 ns
+       setup and the 2 to 6 ns ``CODE`` window cannot be met at 1.111 ns.
+     - high
+     - Wording. The flow feeds ``u_sensor/CLK`` from the ``sns_clk`` tree at that clock's mean, as it did in
+       release 1.2, and the section now says so.
+     - the sign-off's slack check with the sensor's early and late views at every corner
+     - passes on release 1.2 (cluster-16); the routed run of the new tree is still to come
+   * - C3
+     - A feed chosen as the tree net nearest the mean could sit behind a clock gate and stop with its enable.
+     - medium
+     - The candidates are the nets that the root reaches through buffers alone, without a clock gate, which the
+       flow already required. The section now says so.
+     - the feed lines of the clock tree stage's log
+     - CT-8 fed the SRAM and the sensor from ungated nets; the routed run is to come
+   * - C4
+     - The staging SRAM was clocked 46.1 ps after the spine's mean, behind a feed buffer whose delay the feed
+       counted as 20 ps.
+     - medium
+     - The feed measures its own delay once its buffer is in and chooses the net again by what it missed.
+     - clock report of the clock tree stage
+     - CT-8 clocked the SRAM 21.0 ps before the spine's mean after one new choice
+   * - C5
+     - The spine's tree and the engines' branches shared only the port, so the 5% derate acted on every buffer of
+       both paths across the boundary, delay buffers included, and common path pessimism removal gave nothing
+       back.
+     - medium
+     - The spine's tree now hangs from the trunk's centre buffer, and the delay buffers stand at the centre, so
+       the trunk from the port to the centre is shared. The engine port budgets stay the specification's split,
+       because the sign-off times the real paths with their derates and removes the common pessimism.
+     - flat timing at SS and FF across the four boundaries on the routed layouts
+     - open until the first routed run of the new tree
+   * - C6
+     - The trials took the engine's latency as 326.9 ps, the midpoint latency of engine-16 derated by hand, where
+       the rebuilt engine's late mean is 334.1 ps.
+     - medium
+     - The engine's views now record the late mean with the derates (334.1 ps at SS and 211.8 ps at FF on
+       engine-20), and the cluster's tree reads it. The section states which arrivals are late.
+     - trial CT-7
+     - CT-8 read 334.1 ps and 211.8 ps
+   * - C7
+     - The hand-off does not tell the integrator the clock's insertion delay, its early and late spread, or the
+       hold that the ports need.
+     - medium
+     - The integration notes give the insertion delay at each corner from the routed run, and the Liberty views
+       carry insertion arcs that match the routed tree.
+     - the integration notes and views of the next routed run
+     - open
+   * - C8
+     - The targets are set at the clock tree stage from placement estimates, and routing moved the spine's mean by
+       27.1 ps in release 1.2.
+     - low
+     - The targets are judged on the routed layouts by ``make clock-skew``. The trim is made at the clock tree
+       stage, and the routed offset is recorded with the run.
+     - ``make clock-skew`` on the routed layouts
+     - open until the first routed run of the new tree
+   * - C9
+     - The early divider's scan output into the next flop of its chain needed about 244 ps of hold delay.
+     - low
+     - Gone with C1.
+     - trial CT-7
+     - CT-8 clocked the divider at the spine's mean
+   * - C10
+     - The inverter after the divider flop makes the first ``sns_clk`` edge after reset depend on the flop's reset
+       value.
+     - low
+     - No change. The inverter is synthesis's mapping of the divider onto a scan flop that has only QN, as in
+       every release. The divider's reset value is the RTL's, and the four-state reset check and the bench's
+       reset runs cover the edges that see the sensor domain's reset.
+     - ``make fourstate`` and the bench's reset runs
+     - pass in CI
+   * - C11
+     - In ``shift`` and slow ``capture`` the sensor's ``CLK`` receives 10 ns pulses, twice its 50 MHz.
+     - low
+     - No change in this plan; the test clock gate has passed 10 ns pulses since release 1.0. The sensor's
+       views state no minimum period, so no check reads it.
+     - none
+     - open, listed in the README
+   * - C12
+     - Several figures of the section did not add up (an offset of 6.3 ps for 6.8, about 25 ps for 27.8 ps a
+       buffer, 543 ps for 539.4 ps, and a register count that left 10 registers unexplained).
+     - low
+     - Corrected, and each figure now names its trial.
+     - the section
+     - corrected
+   * - C13
+     - A claim about earlier trees named no run, and the divided clock's latency was 74.4 ps in cluster-16 against
+       209.8 ps in the trials.
+     - low
+     - The section names the trials. The earlier figure was the midpoint of early and late arrivals, which the
+       trials found to read the divided clock's latency wrongly, as CT-3 records.
+     - runs/cluster_clock_tree.rst
+     - corrected
+   * - C14
+     - The section claimed equal arrivals in the test modes without a figure.
+     - low
+     - The claim is dropped. The sign-off's port skew check in ``shift`` and ``capture`` judges the arrivals.
+     - the sign-off's clocks check on the routed cluster
+     - open until the first routed run of the new tree
+   * - C15
+     - ``reg_clk``'s latency was not given, although its port budgets count from its mean.
+     - low
+     - The section gives its mean at SS and FF.
+     - clock report of the clock tree stage
+     - 200.5 ps at SS and 114.8 ps at FF in CT-8
+
+The reviewer also found consistent the branch geometry and its equal lengths, the stopping rule of the delay
+buffers, the divider's setup, the test clock gate's timing, the 500 ps port skew in the test modes, the sensor's
+own margins once its pin is on ``sns_clk``, the crossings of ``reg_clk``, and the power of the delay buffers
+(about 11 uW).

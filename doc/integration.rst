@@ -253,8 +253,42 @@ registers come 47 to 164 ps after the spine registers that face them at SS (34 t
 meets hold by at least 15.5 ps across the boundaries at FF. The lateness costs setup on the engine-to-spine
 paths, where ``u_engine3`` keeps 50.7 ps at SS. This is listed under the known weaknesses below.
 
-Do not take the insertion delay from the cluster's Liberty views. The cluster's views carry clock-tree arcs on the ``clk`` pin
-that do not match the tree above (in the SS view of cluster-06, a maximum of 81 ps and a minimum of 152 ps).
+The ``clk`` pin of each level's Liberty view carries the insertion delay of that level's routed tree at the view's
+corner, as a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc with a rise and a fall value. The minimum is
+the earliest arrival of ``clk`` at any sink with the early derate, and the maximum is the latest with the late
+derate. The sinks are the level's registers on ``clk`` and its SRAM clock pins. At the cluster each engine's
+registers count too, as the arrival at the engine's ``clk`` pin plus the arcs of the engine view. The ``sns_clk``
+registers, which sit behind the divider inside the cluster, and the ``reg_clk`` registers are not counted. A
+comment beside the arcs in each view lists the sinks counted and left out, and the view is not written unless the
+minimum lies below the maximum.
+
+.. list-table:: Engine clock tree arcs in ps, run engine-20
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Minimum, rise
+     - Minimum, fall
+     - Maximum, rise
+     - Maximum, fall
+   * - SS
+     - 266.8
+     - 291.8
+     - 386.6
+     - 428.6
+   * - TT
+     - 202.8
+     - 213.0
+     - 304.8
+     - 327.0
+   * - FF
+     - 166.3
+     - 171.0
+     - 257.9
+     - 271.8
+
+The table gives the engine's arcs. The cluster's arcs come with its views, and each view's comment and session log
+give them.
 
 Resets
 ======

@@ -1369,55 +1369,114 @@ and the spine's straps about a ninth, and the cluster's global routes used 1.4% 
 Clock tree
 ----------
 
-Each level builds one register tree for ``clk`` from the clock port, with LVT buffers (BUFx24 at the root,
+Each level builds one register tree for ``clk`` from its clock port, with LVT buffers (BUFx24 at the root,
 BUFx4 to BUFx12 below) and leaf clusters of at most 16 sinks within 20 um. The tree builder would put the SRAMs
 and the engines on a macro tree of their own, clocked well ahead of the registers, so their clock pins are held
-off the tree while it is built. Each is then fed through a buffer of its own beside the pin, from the tree net
-whose arrival comes nearest the registers' mean arrival less the macro's own latency and the buffer's delay.
-An SRAM has no latency of its own, so it is clocked with the registers. An engine's registers sit behind its own
-tree (311.3 ps at SS in engine-16's views, read with their extracted wires), so its clock pin is fed from an
-earlier point of the cluster's tree. The port budgets of both levels count from the registers' mean clock
-arrival, which the constraints take from the built tree.
+off the tree while it is built and are fed afterwards. Each SRAM pin gets a buffer beside it, fed from the tree
+net whose arrival comes nearest the registers' mean. Only nets that the root reaches through buffers, without
+a clock gate, are candidates. The feed measures its own delay once the buffer is in and chooses the net again,
+up to twice, by what it missed.
 
-The cluster's tree in run cluster-16 was built and its pins fed with placement parasitics. The table gives its
-arrivals at SS at the clock tree stage, and then flat on the routed layouts of engine-16 and cluster-16
-(``make clock-skew``, late arrival with derates, with the wire inside each engine from its clock pin).
+Arrivals in this section are late arrivals with the 5% derate, counted from the level's ``clk`` port, as flat
+timing reads them. A clock's registers are counted without the registers of a clock generated from it and
+without macro pins, so the ``sns_clk`` registers count under ``sns_clk``.
 
-.. list-table::
+Engine
+~~~~~~
+
+The engine's tree reaches its 9,096 registers at a mean of 334.1 ps after the engine's clock pin at SS, spread
+over 74.3 ps, and at 211.8 ps at FF (routed engine-20, each corner's timing view). The views record that mean for
+each corner, and the cluster's tree allows for it.
+
+Cluster
+~~~~~~~
+
+The cluster's distribution starts with a trunk from the ``clk`` port on the south edge to a centre buffer on the
+spine's centre line. The trunk is a BUFx24 at the port driving a BUFx24 held 2 um south of the sensor's keep-out,
+161 um up. Its output is the common point of the cluster's tree, and three parts hang from it:
+
+* the spine's register tree, which the tree builder first builds from the port and the flow then moves onto the
+  centre buffer,
+* the engine branches,
+* the feeds of the staging SRAM and of the sensor's clock pin, each from its own clock's tree.
+
+The engines' clock pins face each other across the spine in mirrored pairs, at x 169.9 and 250.1 um and y
+123.4 and 233.6 um. The flow finds them by query and lays the branches out from their positions. The centre
+buffer drives a BUFx16f in each side channel, halfway between the two pins there, and each of those drives a
+BUFx12 beside each pin, which keeps the pin's edge sharp against the engine's root load of 16 fF. The four
+branches have the same length, so the pins are clocked within 0.2 ps of each other, and no engine hangs behind
+another's feed.
+
+No branch can bring the clock to the engine pins early enough to meet the spine's own tree. The engines' pins
+are clocked 226 ps after the port, through four buffers and about 270 um of wire, and with the engines' 334.1 ps
+their registers come at 560 ps. The spine's tree reaches its registers at a mean of 422.1 ps from the port, and
+at 515.0 ps once it hangs from the centre. The flow therefore makes the spine's tree later still. A BUFx4 delay
+buffer goes in beside the centre buffer, either ahead of the spine's tree or ahead of the side buffers, one at a
+time, until the engines' mean is within 10 ps of the spine's or the last buffer carries the difference across
+zero. The engine's own tree is left as it is, because a shorter one would need the engine laid out again, and
+its registers already lie within 74.3 ps of each other. In trial CT-8 one delay buffer ahead of the spine's tree
+(47.3 ps, since it drives the wire to the spine's root) put the spine's mean at 562.3 ps, 2.2 ps after the
+engines'. At FF the same tree puts the engines' registers at 348.1 ps and the spine's mean at 340.1 ps, 8.0 ps
+apart the other way. The trim is made at SS.
+
+The ``sns_clk`` divider flop stays on the spine's tree like any other register. Its divided clock reaches the
+``sns_clk`` registers through the flop's clock-to-output, an inverter, the test clock mux and a tree of their own,
+so they come about 211 ps after the spine's mean at SS (773.1 ps in CT-8), on a clock of 20 ns. The sensor's
+``CLK`` pin is fed from the ``sns_clk`` tree at that mean. The sensor's test clock gate, held off the tree while
+it is built, joins the divider's clock net, so in the test modes it passes ``clk`` from the same point.
+
+``reg_clk`` has a tree of its own from the west port.
+
+Arrivals
+~~~~~~~~
+
+.. list-table:: Arrivals at the clock tree stage, trial CT-8 (ps)
    :header-rows: 1
-   :widths: 30 36 34
+   :widths: 40 15 15 15 15
 
    * - Sinks
-     - Clock tree stage
-     - Flat, routed
-   * - spine registers
-     - mean 399.4 ps
-     - 337.5 to 578.3 ps, mean 426.5 ps
-   * - ``u_engine0`` to ``u_engine2`` clock pins
-     - fed from a tree net at 85.8 ps, for a target of 68.1 ps
+     - Earliest
+     - Mean
+     - Latest
+     - Mean at FF
+   * - spine registers on ``clk``, the divider included
+     - 541.0
+     - 562.3
+     - 605.5
+     - 340.1
+   * - engine clock pins, four
+     - 225.9
+     - 226.0
+     - 226.1
+     - 136.2
+   * - engine registers, pin plus the engine's mean
      -
-   * - ``u_engine3`` clock pin
-     - fed behind ``u_engine1``'s feed buffer at 124.2 ps
+     - 560.0 to 560.2
      -
-   * - engine registers
-     -
-     - means 471.9 (``u_engine2``) to 589.7 ps (``u_engine3``), each spread over 75.8 ps
-   * - sensor clock divider
-     - fed at 306.9 ps, with the ``sns_clk`` registers 74.4 ps behind it
-     -
-   * - sensor ``CLK`` pin
-     - fed at 501.0 ps for a target of 418.9 ps
-     -
+     - 347.9 to 348.1
+   * - ``sns_clk`` registers
+     - 772.0
+     - 773.1
+     - 774.3
+     - not read
    * - staging SRAM
-     - fed at 392.4 ps for a target of 379.4 ps
      -
+     - 539.7
+     -
+     - 327.6
+   * - ``reg_clk`` registers
+     - 195.0
+     - 200.5
+     - 229.0
+     - 114.8
 
-To line the engines' registers up with the spine's, their pins would have to be fed at 68.1 ps, earlier than any
-tree net within reach, so each is fed from the earliest net that the feed's cost finds. Each engine's boundary
-registers therefore come 47 to 164 ps after the spine's port registers that face them at SS, and 34 to 112 ps at
-FF. The cluster's hold repair buffers the spine-to-engine paths for it. In the flat session the paths across the
-engine boundaries meet setup by 50.7 ps or more and hold by 57.8 ps or more at SS, and hold by 15.5 ps or more at
-FF (``runs/cluster_integration.rst``).
+The spine's registers spread over 64.5 ps at SS, the divider included, and the spread is set by clock gates. The
+earliest registers sit behind the beat gates of ``u_combine`` lanes 2 and 3, and the latest behind the entry
+gates of ``u_combine`` lanes 0 and 1 and the beat and word gates of ``u_dispatch`` lanes 0 and 1 under the notch.
+The register port's ``clk`` side lies at 549.0 to 557.2 ps. The staging SRAM is clocked 21.0 ps before the
+spine's mean after its feed's second choice (the flow now makes up to three). A session that loads both corners gives a divided
+clock the slow corner's latency up to its divider at FF as well, so the table leaves the ``sns_clk`` registers'
+FF arrival out.
 
 Scan chains
 -----------
@@ -1455,11 +1514,9 @@ The five falling-edge flops of the sensor interface stand at the start of chain 
 a rising-edge one would take that flop's new bit in the same cycle, and the chain would lose a bit. The longest
 chain takes 4,251 shift cycles to load, 42.5 us at 10 ns.
 
-The divider of ``sns_clk`` is fed the same way, ahead of the core registers by the sensor tree's own latency. The
-sensor's test clock gate is held off the tree as well, and is then clocked from the divider's buffer, so the
-sensor-domain registers come at the core registers' mean arrival in the test modes as they do in ``func``. When
-the mux's test input hung on the core tree, the tree builder balanced it against the registers and the sensor
-tree came on top, and the first flop of chain 16 was clocked 518 ps after the mean in ``shift`` (run
+The sensor's test clock gate is held off the tree and clocked from the divider's feed buffer (see Clock tree).
+When the mux's test input hung on the core tree, the tree builder balanced it against the registers and the
+sensor tree came on top, and the first flop of chain 16 was clocked 518 ps after the mean in ``shift`` (run
 cluster-06), beyond the specification's 500 ps.
 
 The clock tree stage repairs hold in ``func``. A second openroad session then repairs hold in ``capture`` with

@@ -75,15 +75,17 @@ REPAIR_MODES_engine :=
 # The cluster's stages also read the engine's views and its clock latency, so a new engine lays the cluster out again.
 COMMON_INPUTS = $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/scripts/liberty.tcl \
   $(PROJECT_ROOT)/constraints/bsd_$(1).sdc $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
-  $(if $(filter cluster,$(1)),$(ENGINE_BLOCK_VIEWS) $(BUILD)/engine/views/bsd_engine_ss_latency.txt)
+  $(if $(filter cluster,$(1)),$(ENGINE_BLOCK_VIEWS) $(BUILD)/engine/views/bsd_engine_ss_latency.txt \
+    $(BUILD)/engine/views/bsd_engine_ff_latency.txt)
 STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $(wildcard $(PROJECT_ROOT)/flow/$(1)/$(2).tcl) \
   $(if $(filter scan_replace,$(2)),$(PROJECT_ROOT)/flow/$(1)/scan_chains.tcl) \
+  $(if $(filter cts,$(2)),$(PROJECT_ROOT)/flow/scripts/clock_report.tcl) \
   $(if $(filter droute,$(2)),$(PROJECT_ROOT)/flow/$(1)/groute.tcl) \
   $(if $(filter eco,$(2)),$(BUILD)/$(1)/droute.spef) \
   $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
+  $(if $(filter vt,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/scripts/parasitics.tcl) \
   $(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),$(PROJECT_ROOT)/flow/scripts/modes.tcl)
 
-  $(if $(filter vt,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/scripts/parasitics.tcl) \
 # Write a stamp from the content of its inputs, and touch it only when that content changes
 define write_stamp
 	@mkdir -p $(@D)
@@ -163,7 +165,8 @@ VIEW_INPUTS = $(BUILD)/$(1)/$($(call upper,$(1))_VIEW_STAGE).odb $(PROJECT_ROOT)
 
 define view_rules
 $(BUILD)/$(1)/views/views_$(2).sha: $(call VIEW_INPUTS,$(1)) $(PROJECT_ROOT)/flow/scripts/views.tcl \
-  $(PROJECT_ROOT)/flow/scripts/abstract_notch.tcl $(PROJECT_ROOT)/flow/scripts/parasitics.tcl FORCE
+  $(PROJECT_ROOT)/flow/scripts/abstract_notch.tcl $(PROJECT_ROOT)/flow/scripts/parasitics.tcl \
+  $(PROJECT_ROOT)/flow/scripts/clock_report.tcl $(PROJECT_ROOT)/flow/scripts/liberty_clock_arcs.tcl FORCE
 	$$(call write_stamp,views $(2))
 
 $(BUILD)/$(1)/views/bsd_$(1)_$(2).lib: $(BUILD)/$(1)/views/views_$(2).sha
@@ -176,7 +179,8 @@ $(BUILD)/$(1)/views/bsd_$(1)_$(2).spef: $(BUILD)/$(1)/views/bsd_$(1)_$(2).lib
 endef
 $(foreach level,engine cluster,$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 $(foreach level,engine cluster,$(eval $(BUILD)/$(level)/views/bsd_$(level).lef: $(BUILD)/$(level)/views/bsd_$(level)_ss.lib))
-$(foreach level,engine cluster,$(eval $(BUILD)/$(level)/views/bsd_$(level)_ss_latency.txt: $(BUILD)/$(level)/views/bsd_$(level)_ss.lib))
+$(foreach level,engine cluster,$(foreach corner,$(CORNERS),$(eval $(BUILD)/$(level)/views/bsd_$(level)_$(corner)_latency.txt: \
+  $(BUILD)/$(level)/views/bsd_$(level)_$(corner).lib)))
 $(foreach level,engine cluster,$(eval $(BUILD)/$(level)/views/bsd_$(level).v: $(BUILD)/$(level)/views/bsd_$(level)_ss.lib))
 CLUSTER_BLOCK_VIEWS := $(subst engine,cluster,$(ENGINE_BLOCK_VIEWS))
 views-engine: $(ENGINE_BLOCK_VIEWS)

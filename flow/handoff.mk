@@ -68,3 +68,24 @@ handoff: $(call level_views,engine) $(call level_views,cluster) $(call level_par
 	done | sed '1i view,bytes,sha256,commit,run' > manifest.csv; \
 	echo "handoff: $$(($$(wc -l < manifest.csv) - 1)) views at $$commit in $(HANDOFF)"
 	@awk -F, 'NR > 1 {printf "  %-48s %12d  %s\n", $$1, $$2, $$5}' $(HANDOFF)/manifest.csv
+
+# Swap the two clock tree arcs of clk in a copy of a view
+# The step's own check must pass the view as written and stop on the copy, where the maximum lies below the minimum.
+.PHONY: liberty-arcs-fault
+LIBERTY_ARCS_IN ?= $(BUILD)/engine/views/bsd_engine_ss.lib
+define check_arcs
+source $(PROJECT_ROOT)/flow/scripts/liberty_clock_arcs.tcl
+check_clock_tree_arcs $$::env(LIBERTY_ARCS) clk
+endef
+liberty-arcs-fault:
+	$(shell mkdir -p $(FAULT_OUT))$(file > $(FAULT_OUT)/check_arcs.tcl,$(check_arcs))
+	LIBERTY_ARCS=$(LIBERTY_ARCS_IN) $(OPENROAD) -no_init -no_splash -exit $(FAULT_OUT)/check_arcs.tcl
+	awk '/^ *pin\(/ {inside = /pin\("clk"\)/} \
+	  inside && /min_clock_tree_path/ {sub(/min_/, "max_"); print; next} \
+	  inside && /max_clock_tree_path/ {sub(/max_/, "min_")} {print}' $(LIBERTY_ARCS_IN) > $(FAULT_OUT)/swapped_arcs.lib
+	! cmp -s $(LIBERTY_ARCS_IN) $(FAULT_OUT)/swapped_arcs.lib
+	if LIBERTY_ARCS=$(FAULT_OUT)/swapped_arcs.lib $(OPENROAD) -no_init -no_splash -exit $(FAULT_OUT)/check_arcs.tcl \
+	    > $(FAULT_OUT)/swapped_arcs.log 2>&1; then \
+	  echo "liberty-arcs-fault: a maximum below the minimum was not caught"; exit 1; fi
+	grep -E 'liberty_clock_arcs:' $(FAULT_OUT)/swapped_arcs.log | cut -c1-200
+	grep -q 'max_clock_tree_path rise [0-9.]* ps is not above min_clock_tree_path' $(FAULT_OUT)/swapped_arcs.log

@@ -10,9 +10,10 @@ set cts_cluster_diameter 20
 
 # Macro clock pins, each fed by its own buffer
 set sram_pattern fake*
-# The engine's own tree delays its registers by the latency recorded with its views.
+# The engine's own tree delays its registers by the late mean latency recorded with its views at SS and FF.
 set hard_blocks {bsd_engine}
 set block_latency [string trim [read [open $build_dir/../engine/views/bsd_engine_ss_latency.txt]]]
+set block_latency_fast [string trim [read [open $build_dir/../engine/views/bsd_engine_ff_latency.txt]]]
 # The sensor's clock pin is held off the sensor clock's tree and fed at its registers' mean arrival.
 set clocked_macros {thermal_sensor}
 set macro_clocks {thermal_sensor sns_clk}
@@ -20,6 +21,7 @@ set macro_clock_pin_names {clk rclk wclk CLK}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 20
 set macro_distance_cost 0.5
+set macro_feed_tolerance 10
 
 # Clock dividers, each with the clock that it makes and the test clock gate ahead of its mux
 set clock_dividers {u_sensor_if/divided_clk* sns_clk u_sensor_if/u_sns_test_gate/u_icg}
@@ -28,3 +30,16 @@ set clock_dividers {u_sensor_if/divided_clk* sns_clk u_sensor_if/u_sns_test_gate
 # Every SRAM input needs about 50 ps of hold, and flat timing reads block hold a few ps worse than the block alone.
 set setup_margin 10
 set hold_margin 15
+
+# Engine clock branches
+# One repeater at the port drives the trunk to the centre buffer, 2 um clear of the sensor's keep-out. A delay
+# buffer beside the centre adds 25 to 50 ps at SS, as its load goes, so the trim stops within 10 ps or at the
+# buffer that crosses zero.
+set block_branch_buffer BUFx24_ASAP7_75t_L
+set block_side_buffer BUFx16f_ASAP7_75t_L
+set block_leaf_buffer BUFx12_ASAP7_75t_L
+set block_branch_step 200.0
+set block_branch_clearance 2.0
+set block_trim_buffer BUFx4_ASAP7_75t_L
+set block_trim_tolerance 10.0
+set block_trim_limit 12

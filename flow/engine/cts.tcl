@@ -12,12 +12,14 @@ set cts_cluster_diameter 20
 set sram_pattern fake*
 set hard_blocks {}
 set block_latency 0
+set block_latency_fast 0
 set clocked_macros {}
 set macro_clocks {}
 set macro_clock_pin_names {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 20
 set macro_distance_cost 0.5
+set macro_feed_tolerance 10
 
 # Clock dividers, each with the clock that it makes
 set clock_dividers {}

@@ -60,14 +60,34 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Record the registers' mean clock arrival, which the cluster's tree takes up ahead of the block
+# Record the registers' mean late clock arrival, which the cluster's tree takes up ahead of the block
+# Before the tree is built the clock is ideal and the latency is 0.
+source flow/scripts/clock_report.tcl
 set latency_file [open $out_dir/${design}_${corner}_latency.txt w]
-puts $latency_file [format %.1f [mean_clock_arrival clk]]
+puts $latency_file [format %.1f [expr {$::clock_tree_built ? [late_mean_arrival clk] : 0.0}]]
 close $latency_file
 
-# Write the views
+# Write the Liberty view
 # The constraints of each mode are written by mode_sdc.tcl, from a session with the port drivers.
-write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+set view_lib $out_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view_lib
+
+# Replace the clock tree arcs of clk with the earliest and latest arrival at its sinks
+# write_timing_model leaves the derates out of these arcs, and at the cluster it gave a maximum below the minimum.
+# A view that fails the check is deleted, because make would otherwise take it as up to date.
+# A view from before the tree keeps write_timing_model's arcs, since no tree exists to measure.
+source flow/scripts/liberty_clock_arcs.tcl
+if {$::clock_tree_built} {
+  try {
+    write_clock_tree_arcs $view_lib clk $corner $stage
+    check_clock_tree_arcs $view_lib clk
+  } on error {message} {
+    file delete $view_lib
+    error $message
+  }
+}
+
+# Write the abstract and the netlist with the slow view
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   source flow/scripts/abstract_notch.tcl
