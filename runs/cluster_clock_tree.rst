@@ -7,7 +7,9 @@ registers came 47 to 164 ps after the spine's at SS. The trials below were run a
 its replacement, each from the same placed cluster. That placement was made ahead of the rebuilt release 1.2
 engine's views: the cluster was placed from an engine abstract of the placement stage, and the engine's timing
 views in every trial were written from the rebuilt engine's clock tree stage (engine-20, ``VIEW_STAGE=cts``), so
-the engine pins load the branches as the routed engine does. The engine's latency was given to the trials by
+the engine pins load the branches as the routed engine does. engine-20 is release 1.2's engine rebuilt from a
+clean clone of ``bd2aaf1``, and its final netlist and DEF have the MD5 sums of engine-19's (``8224acaf...`` and
+``8e524144...``). The engine's latency was given to the trials by
 hand, as the flow reads it from the routed engine's views. Hold repair ran in ``func`` only, as the clock tree
 stage's own session does, and the mode sessions were not run.
 

@@ -467,3 +467,39 @@ sign-off run, which extracts its own parasitics.
      - 127960
      - 86%
      - release.rst
+   * - engine-20
+     - as engine-15
+     - release 1.2's engine rebuilt from a clean clone of ``bd2aaf1`` with ``make layout-cluster`` at 8 threads,
+       to GDS; final netlist and DEF equal engine-19's by MD5 (``8224acaf...``, ``8e524144...``); not signed off
+     - +57.5 (as engine-19)
+     - 0.0
+     - +9.6 (as engine-19)
+     - 0
+     - 0
+     - 13457
+     - 47%
+     - cluster_clock_tree.rst
+   * - cluster-20
+     - as cluster-10
+     - release 1.2's cluster rebuilt from the same clone on engine-20's views at 14 threads; not finished when this
+       table was written, so its figures come with the clock baseline
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cluster_clock_tree.rst
+   * - CT-0 to CT-8
+     - as cluster-10
+     - clock tree stage only, on one trial placement of the cluster with engine-20's clock tree stage views;
+       release 1.2's tree (CT-0) and the new distribution (CT-1 to CT-8); ``func`` hold repair only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cluster_clock_tree.rst

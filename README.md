@@ -41,32 +41,37 @@ hold uncertainty.
 
 ## What is closed and what is open
 
-In release 1.2 one `make signoff` from a clean clone signs off both levels, with the sensor's CODE window timed
-at both ends, and passes flat timing, clock skew, the scan shift of every chain and the layout targets
-(*Release notes*, section 1.2). With the bench of the later commit `57f4a5e` the cluster's mutant draw catches
-30 of 30 over all modules and 19 of 20 in control logic.
+Release 1.2 is signed off: one `make signoff` from a clean clone passes both levels and every project check
+(*Release notes*, section 1.2). The bench of `57f4a5e` catches 30 of 30 mutants at the cluster.
 
-Open, of which the first seven items are the work now under way for the next release:
+Release 1.3 is under way at the head of the branch and has not been laid out end to end, so the table remains
+release 1.2's. Closed so far:
 
-* Each engine's clock pin gets a branch of its own from a common point of the cluster's tree, so that each
-  engine's mean register arrival lies within 30 ps of the spine's at SS and the four within 20 ps of each other
-  (now +47 to +164 ps at the boundary registers, which costs buffers inward and setup outward).
-* The spine's registers on `clk` must lie within a spread of 150 ps at SS (now 240.9 ps).
-* The routed cluster must hold at most half of release 1.2's hold buffers.
-* Power at TT on the workload must fall below 190.9 mW for the cluster and to at most 43.3 mW for the engine, with
-  leakage recovered by a scripted threshold-voltage stage where setup margin allows.
-* No margin may be given away. Sign-off setup must stay at +20 ps or more and hold at +3 ps or more at each level
-  in every mode.
-* The grid stage ends the six M5 supply stripes under the notch pins, so the hold ECO no longer edits the supply.
-* The hand-off Liberty views carry clock insertion arcs on `clk` that match the routed tree at each corner, or none
-  with the latency given in the integration notes. One SS view of the cluster now has a maximum arc (81 ps) below
-  its minimum (152 ps), and the integration notes tell you not to use these arcs.
-* The engine views carry no derates, so the cluster scales their hold checks by 1.10.
+* A new clock distribution for the cluster (specification, section Clock tree), reviewed before its first
+  layout run (*Design review results*). A trunk to a centre buffer carries the spine's tree and four equal
+  engine branches. At the clock tree stage (trial CT-8, *Cluster: clock tree trials*) the engines come 2.2 ps
+  before the spine at SS, the four within 0.2 ps, and the spine spreads over 64.5 ps (release 1.2: +47 to +164
+  ps and 240.9 ps). That stage's hold buffers fell from 6,968 to 4,444.
+* The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
+* A `vt` stage after the ECO, which cut the rebuilt 1.2 engine's SS leakage by 37% at +30 ps setup
+  (*Engine: threshold voltage recovery*).
+* Liberty views whose `clk` insertion arcs are measured on the routed tree, tried on the rebuilt 1.2 engine
+  (integration notes). The cluster's come with its next layout.
+
+Open:
+
+* Release 1.3's targets on routed layouts: the engines within 30 ps of the spine's mean and 20 ps of each other,
+  the spine within 150 ps (`make clock-skew`), half of release 1.2's hold buffers (most left sit on the spine's
+  name-ordered scan chains), power below 190.9 mW at the cluster and at most 43.3 mW at the engine, and sign-off
+  setup of +20 ps and hold of +3 ps at both levels. The engine is laid out again, since the shared tree script
+  now measures its SRAM feeds.
+* The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
+  period.
+* Engine views carry no derates, so the cluster scales their hold checks by 1.10.
 * Every timing figure rests on typical-only SRAM views, so it is an estimate.
-* The cluster's scan shift simulation takes about 27 minutes, so CI runs only the engine's.
-* Hold into `sns_clk` is left to the fast-corner hold ECO, which has no setup view, because the cluster flow's
-  two-corner sessions misread it.
-* The bench tests the parser's lower bound on a length walk only at step 7.
+* The cluster's scan shift simulation (27 minutes) is not in CI.
+* Hold into `sns_clk` is left to a fast-corner hold ECO, because two-corner sessions misread it.
+* The bench tests the length walk's lower bound only at step 7.
 
 ## Running it
 
