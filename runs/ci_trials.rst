@@ -98,6 +98,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 21 min
      - the engine routing of the release run of ``bd2aaf1`` (engine-19), 00:34 to 00:55 UTC
      - README at ``08e4150``, *Release runs*, section Commit bd2aaf1
+   * - ``304642d``
+     - pass
+     - 1,407 s (23 min)
+     - the detailed route of a 14-thread cluster layout, at ``nice -n 5``
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
