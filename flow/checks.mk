@@ -6,13 +6,14 @@ CHECK_THREADS ?= 3
 CHECKS_OUT ?= $(BUILD)/checks
 FLAT_SOURCE ?= flow
 FAULT_OUT = $(CHECKS_OUT)/fault
+CELL_LISTS ?= $(CHECKS_OUT)/cells
 
 # Each session reads one corner, so every target runs twice and fails if either corner fails
 FLAT_ENV = BUILD_DIR=$(BUILD) FLAT_SOURCE=$(FLAT_SOURCE)
 STA_RUN = $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: flat-timing clock-skew check-layout grid-drop flat-timing-fault clock-skew-fault check-layout-fault \
-  grid-drop-fault flat-timing-reports parasitics-fault
+  grid-drop-fault flat-timing-reports parasitics-fault power-split power-split-fault
 
 flat-timing:
 	@mkdir -p $(CHECKS_OUT)
@@ -21,11 +22,15 @@ flat-timing:
 	    $(STA_RUN) scripts/flat_timing.tcl || status=1; \
 	done; exit $$status
 
+# Clock arrivals at both corners, then the hold buffers, clock tree cells and threshold voltages of each level
 clock-skew:
 	@mkdir -p $(CHECKS_OUT)
 	cd $(PROJECT_ROOT) && status=0; for corner in slow fast; do \
 	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_REPORTS=$(CHECKS_OUT)/skew/$$corner $(STA_RUN) scripts/clock_skew.tcl || status=1; \
-	done; exit $$status
+	done; \
+	BUILD_DIR=$(BUILD) CELL_LISTS=$(CELL_LISTS) $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  scripts/cell_counts.tcl || status=1; \
+	exit $$status
 
 check-layout:
 	cd $(PROJECT_ROOT) && BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
@@ -51,6 +56,17 @@ endef
 $(eval $(call flat_report_rules,slow,ss))
 $(eval $(call flat_report_rules,fast,ff))
 flat-timing-reports: $(CHECKS_OUT)/flat/slow/flat_timing.log $(CHECKS_OUT)/flat/fast/flat_timing.log
+
+# Power of each level by kind, from the sign-off's own power reports on the workload at TT
+# The clock network is the list of clock tree cells that make clock-skew writes. POWER_ROOT is the project root
+# whose sign-off configurations made the reports, for the power that they add to each macro.
+POWER_ENGINE ?= $(BUILD)/signoff/bsd_engine
+POWER_CLUSTER ?= $(BUILD)/signoff/bsd_cluster
+POWER_ROOT ?= $(PROJECT_ROOT)
+PYTHON ?= python3
+POWER_SPLIT = $(PYTHON) scripts/power_split.py --cells $(CELL_LISTS) --config-root $(POWER_ROOT)
+power-split:
+	cd $(PROJECT_ROOT) && $(POWER_SPLIT) engine=$(POWER_ENGINE) cluster=$(POWER_CLUSTER)
 
 # Static drop of the cluster grid before routing, fed at the bumps of the sign-off configuration
 GRID_DB ?= $(BUILD)/cluster/place.odb
@@ -164,3 +180,23 @@ parasitics-fault:
 	  echo "parasitics-fault: a session timed without parasitics was not caught"; exit 1; fi
 	grep -E '^(\[ERROR|Error).*parasitics:' $(FAULT_OUT)/extraction_only.log | cut -c1-160
 	grep -Eq 'parasitics: [0-9]+ drivers with loads have no parasitics' $(FAULT_OUT)/extraction_only.log
+
+# Drop the engine's largest instance from a copy of its power report
+# The parts must then miss the reported total, and a line that does not parse must stop the split.
+power-split-fault:
+	@mkdir -p $(FAULT_OUT)/power_dropped/power $(FAULT_OUT)/power_garbled/power
+	cp $(POWER_ENGINE)/report.json $(FAULT_OUT)/power_dropped/report.json
+	cp $(POWER_ENGINE)/report.json $(FAULT_OUT)/power_garbled/report.json
+	sort -t "$$(printf '\t')" -k6,6 -g -r $(POWER_ENGINE)/power/instances.tsv | grep -v '^instance' | head -n 1 \
+	  > $(FAULT_OUT)/power_dropped/largest.tsv
+	grep -v -F -x -f $(FAULT_OUT)/power_dropped/largest.tsv $(POWER_ENGINE)/power/instances.tsv \
+	  > $(FAULT_OUT)/power_dropped/power/instances.tsv
+	test $$(wc -l < $(FAULT_OUT)/power_dropped/power/instances.tsv) -eq $$(($$(wc -l < $(POWER_ENGINE)/power/instances.tsv) - 1))
+	sed '2s/\t[^\t]*$$/\tnone/' $(POWER_ENGINE)/power/instances.tsv > $(FAULT_OUT)/power_garbled/power/instances.tsv
+	cd $(PROJECT_ROOT) && for fault in dropped garbled; do \
+	  if $(POWER_SPLIT) engine=$(FAULT_OUT)/power_$$fault > $(FAULT_OUT)/power_$$fault.log 2>&1; then \
+	    echo "power-split-fault: a $$fault line was not caught"; exit 1; fi; \
+	  grep -E 'MISS|^POWER SPLIT' $(FAULT_OUT)/power_$$fault.log; \
+	done
+	grep -q 'MISS  engine sum of the parts' $(FAULT_OUT)/power_dropped.log
+	grep -q 'line 2 does not parse' $(FAULT_OUT)/power_garbled.log
