@@ -44,8 +44,8 @@ hold uncertainty.
 Release 1.2 is signed off: one `make signoff` from a clean clone passes both levels and every project check
 (*Release notes*, section 1.2). The bench of `57f4a5e` catches 30 of 30 mutants at the cluster.
 
-Release 1.3 is under way at the head of the branch and has not been laid out end to end, so the table remains
-release 1.2's. Closed so far:
+Release 1.3 is under way at the head of the branch (commits `0bf0f54` to `f3a6205`) and has not been laid out
+end to end, so the table remains release 1.2's. Each figure below names its run. Closed so far:
 
 * A new clock distribution for the cluster (specification, section Clock tree), reviewed before its first
   layout run (*Design review results*). A trunk to a centre buffer carries the spine's tree and four equal
@@ -55,6 +55,10 @@ release 1.2's. Closed so far:
 * The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
 * A `vt` stage after the ECO, which cut the rebuilt 1.2 engine's SS leakage by 37% at +30 ps setup
   (*Engine: threshold voltage recovery*).
+* The release 1.2 baseline, rebuilt byte for byte (engine-20, cluster-20) and measured by `make clock-skew` and
+  `make power-split` (*Clock and power baseline of release 1.2*): engines +45.5 to +163.3 ps from the spine,
+  spread 240.9 ps, 6,057 hold buffers in the cluster, and the cluster's 190.873 mW split into its parts. Every
+  clock target misses there, and `signoff/pending` lists `clock-skew` until a routed 1.3 layout meets it.
 * Liberty views whose `clk` insertion arcs are measured on the routed tree, tried on the rebuilt 1.2 engine
   (integration notes). The cluster's come with its next layout.
 
