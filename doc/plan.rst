@@ -1378,8 +1378,10 @@ a clock gate, are candidates. The feed measures its own delay once the buffer is
 up to twice, by what it missed.
 
 Arrivals in this section are late arrivals with the 5% derate, counted from the level's ``clk`` port, as flat
-timing reads them. A clock's registers are counted without the registers of a clock generated from it and
-without macro pins, so the ``sns_clk`` registers count under ``sns_clk``.
+timing reads them. A clock's registers are counted without macro pins and without the registers of a clock
+generated from it, so the ``sns_clk`` registers count under ``sns_clk``, except in the spread of the spine's
+registers on ``clk``. That spread, which the clock targets judge, counts the ``sns_clk`` registers too, since
+they are clocked from ``clk`` through the sensor divider, and the divider itself.
 
 Engine
 ~~~~~~
@@ -1414,23 +1416,38 @@ at 515.0 ps once it hangs from the centre. The flow therefore makes the spine's 
 buffer goes in beside the centre buffer, either ahead of the spine's tree or ahead of the side buffers, one at a
 time, until the engines' mean is within 10 ps of the spine's or the last buffer carries the difference across
 zero. The engine's own tree is left as it is, because a shorter one would need the engine laid out again, and
-its registers already lie within 74.3 ps of each other. In trial CT-8 one delay buffer ahead of the spine's tree
+its registers already lie within 74.3 ps of each other. In trials CT-8 and CT-17 one delay buffer ahead of the spine's tree
 (47.3 ps, since it drives the wire to the spine's root) put the spine's mean at 562.3 ps, 2.2 ps after the
 engines'. At FF the same tree puts the engines' registers at 348.1 ps and the spine's mean at 340.1 ps, 8.0 ps
 apart the other way. The trim is made at SS.
 
-The ``sns_clk`` divider flop stays on the spine's tree like any other register. Its divided clock reaches the
-``sns_clk`` registers through the flop's clock-to-output, an inverter, the test clock mux and a tree of their own,
-so they come about 211 ps after the spine's mean at SS (773.1 ps in CT-8), on a clock of 20 ns. The sensor's
-``CLK`` pin is fed from the ``sns_clk`` tree at that mean. The sensor's test clock gate, held off the tree while
-it is built, joins the divider's clock net, so in the test modes it passes ``clk`` from the same point.
+The ``sns_clk`` registers are clocked from ``clk`` through the divider flop, an inverter, the test clock mux
+and a tree of their own, so they come after the divider by all of that. As the tree builder makes it, with the
+flop at its first drive and a tree of two levels, that is 217 ps at SS (trial CT-8), and a spread that counts the
+divider and its registers cannot be narrower. The clock tree stage therefore shortens the divided clock
+(``flow/scripts/clock_dividers.tcl``):
+
+* the ``sns_clk`` tree is cut to its root buffer, which moves to the middle of its 58 registers, and the tree's
+  other buffers and dummy loads are taken off;
+* the clock path from the divider through that buffer takes faster cells: the divider becomes an SDFHx4 and it,
+  the inverter, the mux and the buffer become SLVT, four cells in all. Their nets are marked as clock nets, which
+  the SLVT limit and the ``vt`` stage leave as they are;
+* the divider's clock pin is then fed from the tree through a buffer of its own, early by half of what the
+  ``sns_clk`` registers come after it, beyond the middle of the spine's other registers, so that the divider
+  and its registers lie evenly about them.
+
+In trial CT-17 the ``sns_clk`` registers come 125.6 ps after the divider. The divider is fed at 517.8 ps for a
+target of 510.4 ps, and after the stage's repair its registers come at 640.3 to 650.1 ps, on a clock of 20 ns.
+The sensor's ``CLK`` pin is fed from the ``sns_clk`` buffer's net. The sensor's test clock gate, held
+off the tree while it is built, joins the divider's clock net, so in the test modes it passes ``clk`` from the
+same point.
 
 ``reg_clk`` has a tree of its own from the west port.
 
 Arrivals
 ~~~~~~~~
 
-.. list-table:: Arrivals at the clock tree stage, trial CT-8 (ps)
+.. list-table:: Arrivals at the clock tree stage, trial CT-17 (ps)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1440,10 +1457,15 @@ Arrivals
      - Latest
      - Mean at FF
    * - spine registers on ``clk``, the divider included
-     - 541.0
+     - 520.0
      - 562.3
-     - 605.5
-     - 340.1
+     - 606.8
+     - 340.2
+   * - the same with the ``sns_clk`` registers
+     - 520.0
+     -
+     - 650.1
+     -
    * - engine clock pins, four
      - 225.9
      - 226.0
@@ -1455,28 +1477,34 @@ Arrivals
      -
      - 347.9 to 348.1
    * - ``sns_clk`` registers
-     - 772.0
-     - 773.1
-     - 774.3
+     - 640.3
+     - 645.8
+     - 650.1
+     - not read
+   * - sensor ``CLK``
+     -
+     - 687.7
+     -
      - not read
    * - staging SRAM
      -
-     - 539.7
+     - 570.9
      -
-     - 327.6
+     - 348.0
    * - ``reg_clk`` registers
      - 195.0
      - 200.5
      - 229.0
      - 114.8
 
-The spine's registers spread over 64.5 ps at SS, the divider included, and the spread is set by clock gates. The
-earliest registers sit behind the beat gates of ``u_combine`` lanes 2 and 3, and the latest behind the entry
-gates of ``u_combine`` lanes 0 and 1 and the beat and word gates of ``u_dispatch`` lanes 0 and 1 under the notch.
-The register port's ``clk`` side lies at 549.0 to 557.2 ps. The staging SRAM is clocked 21.0 ps before the
-spine's mean after its feed's second choice (the flow now makes up to three). A session that loads both corners gives a divided
-clock the slow corner's latency up to its divider at FF as well, so the table leaves the ``sns_clk`` registers'
-FF arrival out.
+Counting the ``sns_clk`` registers and the divider, the spine's registers spread over 130.0 ps at SS, from the
+divider's clock pin to the latest ``sns_clk`` register. Without them the spread is set by clock gates: the
+earliest registers sit behind the beat gates of ``u_combine`` lane 2, and the latest behind the entry gates of
+``u_combine`` lane 1. The register port's ``clk`` side lies at 549.0 to 556.1 ps. The staging SRAM is clocked
+8.6 ps after the spine's mean. The sensor's ``CLK`` comes 41.9 ps after its registers' mean, because the one net
+left to feed it from lies behind the divided clock's buffer, and a pin with 1.5 ns of setup on a clock of 20 ns
+does not need it closer. A session that loads both corners gives a divided clock the slow corner's latency up to
+its divider at FF as well, so the table leaves the ``sns_clk`` FF arrivals out.
 
 Scan chains
 -----------
@@ -1485,34 +1513,53 @@ The flow replaces every flop with an ASAP7 scan flop after synthesis and stitche
 The spine's flops are sorted by the port that clocks them in shift, found by walking back from each clock pin
 through buffers, clock gates and the sensor clock mux. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, runs engine-13 and cluster-06
+.. list-table:: Scan chains
    :header-rows: 1
    :widths: 22 26 22 30
 
    * - Flops
      - Chains
      - Length
-     - Order
+     - Order after the clock tree stage
    * - engine, 9,096
      - 4, on ``scan_in[3:0]``
      - 2,274 each
-     - name order
+     - the engine's tree
    * - engines in the cluster
      - 0 to 15, chain 4\ *e* + *c* through chain *c* of ``u_engine``\ *e*
      - 2,274 each
      - as the RTL wires them
-   * - spine on ``clk``, 12,751
+   * - spine on ``clk``, 12,741
      - 16 to 18
-     - 4,251, 4,251 and 4,249
-     - falling-edge flops first, then name order
+     - 4,247 each
+     - falling-edge flops first, then the spine's tree
    * - spine on ``reg_clk``, 179
      - 19
      - 179
-     - name order
+     - the ``reg_clk`` tree
 
 The five falling-edge flops of the sensor interface stand at the start of chain 16. A falling-edge flop behind
 a rising-edge one would take that flop's new bit in the same cycle, and the chain would lose a bit. The longest
-chain takes 4,251 shift cycles to load, 42.5 us at 10 ns.
+chain takes 4,247 shift cycles to load, 42.5 us at 10 ns.
+
+The scan replacement stage stitches each chain in name order, since no tree exists yet. A shift path runs from
+one flop's ``QN`` straight to the next flop's ``SI``, so its hold rests on the clock-to-output of one flop and on
+how much later the next flop is clocked. The timer credits back the delay of the clock path that the two flops
+share (clock reconvergence pessimism removal) and charges the derates on the rest, so two flops on different
+branches of the tree lose up to about 30 ps of hold against two on one leaf net. In name order most hops cross
+leaf nets, and in release 1.2 about half of each level's hold buffers sat on scan inputs (2,145 of the
+engine's 4,478 and 3,301 of the cluster's 6,057, counted from each routed database).
+
+The clock tree stage therefore stitches the chains again once the tree is built, before any repair
+(``flow/scripts/scan_reorder.tcl``). The flops of each group of chains that share a shift clock (the engine's
+four, the spine's chains 16 to 18, and chain 19) are taken in the order of a depth-first walk of the clock tree
+from the port: the flops on one leaf net follow each other, nearest first, and the branches below each tree
+net are taken in falling order of their registers' mean arrival at the fast corner, so that a hop goes to a flop
+clocked no later than the one before it where it can. Consecutive leaf nets then share the deepest branch that
+they can. The walk passes buffers, clock gates and the sensor clock mux, so each flop is reached as it is
+clocked in shift. The order is cut into chains of the old lengths, which keeps the scan replacement stage's
+record of the chains true, and the last flop of a chain is again kept off a synchronizer's first stage. The
+buffers that placement had put on the old hops go, and the stage then repairs as before.
 
 The sensor's test clock gate is held off the tree and clocked from the divider's feed buffer (see Clock tree).
 When the mux's test input hung on the core tree, the tree builder balanced it against the registers and the

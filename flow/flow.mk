@@ -78,8 +78,9 @@ COMMON_INPUTS = $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/scr
   $(if $(filter cluster,$(1)),$(ENGINE_BLOCK_VIEWS) $(BUILD)/engine/views/bsd_engine_ss_latency.txt \
     $(BUILD)/engine/views/bsd_engine_ff_latency.txt)
 STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $(wildcard $(PROJECT_ROOT)/flow/$(1)/$(2).tcl) \
-  $(if $(filter scan_replace,$(2)),$(PROJECT_ROOT)/flow/$(1)/scan_chains.tcl) \
-  $(if $(filter cts,$(2)),$(PROJECT_ROOT)/flow/scripts/clock_report.tcl) \
+  $(if $(filter scan_replace,$(2)),$(PROJECT_ROOT)/flow/$(1)/scan_chains.tcl $(PROJECT_ROOT)/flow/scripts/scan_rules.tcl) \
+  $(if $(filter cts,$(2)),$(PROJECT_ROOT)/flow/scripts/clock_report.tcl $(PROJECT_ROOT)/flow/scripts/scan_rules.tcl \
+    $(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl $(if $(filter cluster,$(1)),$(PROJECT_ROOT)/flow/scripts/clock_dividers.tcl)) \
   $(if $(filter droute,$(2)),$(PROJECT_ROOT)/flow/$(1)/groute.tcl) \
   $(if $(filter eco,$(2)),$(BUILD)/$(1)/droute.spef) \
   $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \

@@ -54,7 +54,32 @@ Each trial ran ``flow/scripts/cts.tcl`` from a copy of the working tree, with ``
    * - CT-8
      - CT-7 with that read mended
      - spine 541.0 to 605.5 ps (64.5 ps, divider included), engines 560.0 to 560.2 ps, ``sns_clk`` registers
-       773.1 ps, SRAM 541.3 ps; 4,444 hold buffers
+       773.1 ps, SRAM 541.3 ps; 4,444 hold buffers. Counting the ``sns_clk`` registers, as the spread target
+       does, the spine's registers spread over 233.3 ps
+   * - CT-9
+     - CT-8 with the scan chains stitched again after the tree
+     - stopped, because its script was edited under it
+   * - CT-10 to CT-14
+     - CT-9 with the divided clock shortened and its divider fed early, its path's cells marked ``dont_touch``
+     - CT-10 stopped feeding the divider, whose pins ``dont_touch`` locks (ODB-0370). CT-11, CT-12 and CT-14
+       stopped in the stage's first ``repair_design`` on a stale pin (ORD-2018), each after cells had been
+       destroyed in the session that built the tree. A fresh session that read CT-11's database from just
+       before that repair passed it. CT-13, which destroyed no cell, stopped there on a net that reaches a
+       ``dont_touch`` cell (RSZ-3009)
+   * - CT-15
+     - CT-14 with those cells taken off their nets and destroyed by the global routing stage, and the divided
+       clock's path marked as clock nets in place of ``dont_touch``
+     - repair passed with 2,469 hold buffers; stopped in the SLVT limit, which looked cells up by an escaped name
+   * - CT-16
+     - CT-15 with that look-up mended
+     - spread 150.2 ps counting the ``sns_clk`` registers: the sensor's feed had been hung on the divided
+       clock's source net ahead of its buffer, and its 36.5 um wire slowed the mux by 14 ps and the buffer by
+       8 ps
+   * - CT-17
+     - CT-16 with a feed never taken from the root net of its clock
+     - engines 560.0 to 560.2 ps, 2.2 ps before the spine's mean of 562.3 ps; spine 520.0 to 650.1 ps with the
+       divider and the ``sns_clk`` registers (130.0 ps), 541.0 to 606.8 ps without them; 2,469 hold buffers,
+       459 of them on scan inputs (CT-8: 2,561 of 4,444)
 
 The branch trunk of CT-1 spent about 35 ps in each BUFx12 at SS and 43 ps in the 160 um wire from the port to the
 centre, so no branch could reach the engine pins much before 230 ps. The engines' own 334 ps then put their

@@ -246,6 +246,47 @@ foreach level {engine cluster} {
     puts [format "  %-24s %6d" $master [dict get $hold_masters $master]]
   }
 
+  # Sort the hold buffers by the pins that their chains end on
+  # A chain of hold buffers is followed forward to the first pins that are not hold buffers. A buffer that
+  # reaches a scan input counts as a scan buffer, one that reaches a register's data input and no scan input as a
+  # data buffer, and the rest (macro and port pins) as other.
+  set ends {}
+  foreach inst $hold {
+    set pins {}
+    set pending [list $inst]
+    set seen {}
+    while {[llength $pending]} {
+      set cell [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set out [[$cell findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      foreach load [$out getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {[regexp $hold_pattern [$load_inst getName]]} {
+          if {![dict exists $seen [$load_inst getName]]} {
+            dict set seen [$load_inst getName] 1
+            lappend pending $load_inst
+          }
+        } elseif {[regexp $register_pattern [[$load_inst getMaster] getName]]} {
+          lappend pins [[$load getMTerm] getName]
+        } else {
+          lappend pins other
+        }
+      }
+    }
+    if {"SI" in $pins} {
+      dict incr ends scan
+    } elseif {"D" in $pins} {
+      dict incr ends data
+    } else {
+      dict incr ends other
+    }
+  }
+  puts [format "cell_counts: %s hold buffers by what their chains end on: %d on scan inputs, %d on data inputs,\
+    %d on other pins" $level [expr {[dict exists $ends scan] ? [dict get $ends scan] : 0}] \
+    [expr {[dict exists $ends data] ? [dict get $ends data] : 0}] [expr {[dict exists $ends other] ? [dict get $ends other] : 0}]]
+
   # Report the clock tree by kind
   puts "cell_counts: $level clock tree cells"
   puts [format "  %-38s %7s %10s" kind cells "area um2"]

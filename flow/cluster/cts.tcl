@@ -25,6 +25,10 @@ set macro_feed_tolerance 10
 
 # Clock dividers, each with the clock that it makes and the test clock gate ahead of its mux
 set clock_dividers {u_sensor_if/divided_clk* sns_clk u_sensor_if/u_sns_test_gate/u_icg}
+# The divided clock's path: the divider's master, and the threshold voltage of the cells from it through the
+# divided clock's one tree buffer. SLVT there takes about 90 ps off the divided clock at SS, for four cells.
+set divider_master SDFHx4_ASAP7_75t_SL
+set divided_clock_vt SL
 
 # Repair margins in ps
 # Every SRAM input needs about 50 ps of hold, and flat timing reads block hold a few ps worse than the block alone.
@@ -43,3 +47,9 @@ set block_branch_clearance 2.0
 set block_trim_buffer BUFx4_ASAP7_75t_L
 set block_trim_tolerance 10.0
 set block_trim_limit 12
+
+# Scan chains stitched again after the tree, in groups of chains that share a shift clock
+# The log counts the hops to a flop clocked over scan_late_hop ps later at the fast corner.
+set scan_reorder_groups {{16 17 18} {19}}
+set scan_reorder_clocks {clk reg_clk}
+set scan_late_hop 5

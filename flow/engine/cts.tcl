@@ -28,3 +28,9 @@ set clock_dividers {}
 # Every SRAM input needs about 50 ps of hold, and flat timing reads block hold a few ps worse than the block alone.
 set setup_margin 10
 set hold_margin 15
+
+# Scan chains stitched again after the tree, in groups of chains that share a shift clock
+# The log counts the hops to a flop clocked over scan_late_hop ps later at the fast corner.
+set scan_reorder_groups {{0 1 2 3}}
+set scan_reorder_clocks {clk}
+set scan_late_hop 5

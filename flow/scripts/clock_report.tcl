@@ -183,3 +183,25 @@ proc report_macro_arrivals {pin_names {corner ""}} {
     }
   }
 }
+
+# Report the spread of a clock's registers together with those of the clocks divided from it
+# The specification's spread of the spine's registers on clk counts a divided clock's registers too, since
+# they are clocked from clk through the divider.
+proc report_register_spread {clock_name divided_clocks {corner ""}} {
+  set arrivals {}
+  foreach name [concat [list $clock_name] $divided_clocks] {
+    foreach pin [own_register_pins $name] {
+      set arrival [clock_arrival_at $pin $name $corner]
+      if {$arrival ne ""} {
+        lappend arrivals [list [get_full_name $pin] $arrival $name]
+      }
+    }
+  }
+  set sorted [lsort -real -index 1 $arrivals]
+  lassign [lindex $sorted 0] low_pin low low_clock
+  lassign [lindex $sorted end] high_pin high high_clock
+  puts [format "clock_report: %s registers with %s at %s: %d pins, %.1f to %.1f ps, spread %.1f ps" $clock_name \
+    [expr {[llength $divided_clocks] ? [join $divided_clocks ", "] : "no divided clock"}] \
+    [expr {$corner eq "" ? "the slowest corner" : $corner}] [llength $sorted] $low $high [expr {$high - $low}]]
+  puts "  earliest $low_pin ($low_clock), latest $high_pin ($high_clock)"
+}

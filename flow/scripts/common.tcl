@@ -111,12 +111,24 @@ proc limit_slvt {share parasitics} {
   set block [ord::get_db_block]
   estimate_parasitics $parasitics
   set total 0
+  set held 0
   set candidates {}
   foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[[[ord::get_db] findMaster $master] isBlock]} continue
     incr total
     if {![string match *_ASAP7_75t_SL $master]} continue
+    # A cell that drives a clock net keeps its master, but counts in the share
+    set clock_cell 0
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} {
+      incr held
+      continue
+    }
     set slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       set pin_slack [get_property $pin slack_max]
@@ -127,8 +139,10 @@ proc limit_slvt {share parasitics} {
     lappend candidates [list $slack [get_full_name $cell] $master]
   }
   set allowed [expr {int(floor($share * $total))}]
-  set excess [expr {[llength $candidates] - $allowed}]
-  puts "flow: [llength $candidates] SLVT cells of $total, [format %.1f [expr {100.0 * [llength $candidates] / $total}]]%, at most $allowed"
+  set slvt [expr {[llength $candidates] + $held}]
+  set excess [expr {$slvt - $allowed}]
+  puts "flow: $slvt SLVT cells of $total, [format %.1f [expr {100.0 * $slvt / $total}]]%, at most $allowed,\
+    $held of them on clock nets"
   if {$excess > 0} {
     foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
       lassign $candidate slack name master

@@ -2,6 +2,8 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/scan_rules.tcl
+source flow/scripts/scan_reorder.tcl
 load_stage place corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,7 +86,8 @@ proc nearest_tree_net {iterm root_net target clock_name} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_cost 1e12
-  foreach net [ungated_tree_nets [$block findNet $root_net]] {
+  # The root net itself is left out, so that no feed loads the clock's source ahead of the tree's first buffer
+  foreach net [lrange [ungated_tree_nets [$block findNet $root_net]] 1 end] {
     set driver_term [$net getFirstOutput]
     if {$driver_term eq "NULL"} continue
     set driver [$driver_term getInst]
@@ -302,23 +305,9 @@ if {[llength $block_pins]} {
     [join [lmap value $fast_means {format %.1f $value}] ", "] $fast_register_latency]
 }
 
-# Clock each divider's test gate beside the divider
-# The divider stays on the register tree as the register that it is, and its divided clock's registers come
-# after the spine's by the divider's clock-to-output, the test mux and their own tree. The test gate, held off
-# the tree while it was built, joins the divider's clock net, so in the test modes the divided clock's registers
-# come as late as in func.
-foreach {divider_pattern divided_clock gate_name} $clock_dividers {
-  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $divider_pattern]
-  if {[llength $found] != 1} {
-    error "cts: [llength $found] instances match the divider $divider_pattern"
-  }
-  set divider [lindex $found 0]
-  set divider_net [[[$block findInst $divider] findITerm CLK] getNet]
-  [[$block findInst $gate_name] findITerm CLK] connect $divider_net
-  puts "flow: $gate_name clocked from [$divider_net getName] beside the divider"
-}
+# Clock each divider, and cut its divided clock's tree short
 if {[llength $clock_dividers]} {
-  estimate_parasitics -placement
+  source flow/scripts/clock_dividers.tcl
 }
 
 # Feed each held pin at the registers' mean arrival of its own clock, less the macro's own latency
@@ -341,6 +330,12 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Stitch the scan chains again in the order of the tree, now that it is built
+if {[llength $scan_reorder_groups]} {
+  reorder_scan_chains $scan_reorder_groups $scan_reorder_clocks $scan_late_hop fast
+  estimate_parasitics -placement
+}
+
 # Repair setup, then hold at the fast corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -360,6 +355,7 @@ foreach corner {slow fast} {
     report_clock_arrivals [get_name $clock] $corner
   }
   report_macro_arrivals $macro_clock_pin_names $corner
+  report_register_spread clk [lmap {pattern divided gate} $clock_dividers {set divided}] $corner
 }
 
 save_stage cts

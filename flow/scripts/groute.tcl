@@ -3,8 +3,38 @@
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
 load_stage cts corners
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Destroy the cells that the clock tree stage took off every net, and the nets that they leave empty
+# That stage disconnects them, from the divided clock's tree and from the scan chains' old hops, and leaves the
+# destroying to a session that has not built a tree.
+set floating 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isBlock]} continue
+  set signal_pins 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    if {[$iterm getNet] ne "NULL"} {
+      incr connected
+    }
+  }
+  if {$signal_pins && !$connected} {
+    odb::dbInst_destroy $inst
+    incr floating
+  }
+}
+set empty 0
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "flow: $floating cells without a connection and $empty empty nets destroyed"
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source flow/$level/groute.tcl
 set reports $build_dir/reports

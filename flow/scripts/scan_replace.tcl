@@ -98,21 +98,7 @@ proc stitch_chain {in_port out_port chain} {
   puts "flow: chain $in_port -> $out_port, [llength $chain] flops"
 }
 
-# A chain must not end on the first stage of a synchronizer
-proc end_on_safe_flop {chain} {
-  set last [lindex $chain end]
-  if {![string match *capture_q* [$last getName]]} {
-    return $chain
-  }
-  for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
-    set candidate [lindex $chain $i]
-    if {![string match *capture_q* [$candidate getName]]} {
-      return [linsert [lreplace $chain $i $i] end $candidate]
-    }
-  }
-  error "scan: every flop of a chain is a synchronizer first stage"
-}
-
+source flow/scripts/scan_rules.tcl
 source flow/$level/scan_chains.tcl
 
 # Check that every flop is a scan flop on scan_en with a driven SI
