@@ -324,3 +324,116 @@ The reviewer also found consistent the branch geometry and its equal lengths, th
 buffers, the divider's setup, the test clock gate's timing, the 500 ps port skew in the test modes, the sensor's
 own margins once its pin is on ``sns_clk``, the crossings of ``reg_clk``, and the power of the delay buffers
 (about 11 uW).
+
+Divided clock and scan order review
+===================================
+
+Two later changes of the specification were reviewed before their first routed run, by a reviewer who had only
+the requirements and the specification: the shortened ``sns_clk`` path with its early divider (section Clock
+tree) and the scan chains stitched again in the order of the tree (section Scan chains). The reviewer worked the
+divided clock's arrivals and margins, the test modes, the chains' function and the hold-buffer target from the
+text alone, without the scripts or the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - The text of the new order did not keep the falling-edge flops at the head of chain 16, and a falling-edge
+       flop behind a rising-edge one loses a bit.
+     - high
+     - The script already walks the falling-edge flops first. The section now says so, and the stage stops if a
+       falling-edge flop would follow a rising-edge one.
+     - the stage's own check, seen to stop on an order with the rising-edge flops first, and the scan shift
+       check
+     - chain 16 shifts with its five falling-edge flops at the head on CT-17's clock tree stage
+   * - D2
+     - The divider's output net is marked as a clock net but also drives its toggle logic and the next flop's
+       scan input, whose wire loads the divided clock's path.
+     - medium
+     - No change. In CT-16 the divider's ``QN`` carried 3.0 fF for its three loads, and the walk puts the
+       divider ahead of the nearest flop of its own leaf net. The routed spread is judged by ``make
+       clock-skew``.
+     - ``make clock-skew`` on the routed cluster
+     - open until the routed run
+   * - D3
+     - The spread leaves 20 ps to the target and was only measured at the clock tree stage.
+     - medium
+     - The target is judged on the routed cluster with extracted parasitics.
+     - ``make clock-skew`` on the routed cluster
+     - open until the routed run
+   * - D4
+     - The hold-buffer target was not shown to hold, since about 2,756 of release 1.2's buffers were not on
+       scan inputs.
+     - medium
+     - Counted at each stage by ``scripts/cell_counts.tcl``, split by the pins that each chain of buffers ends
+       on.
+     - ``make clock-skew`` on the routed cluster
+     - 2,469 at the clock tree stage's own session in CT-17; routed count open
+   * - D5
+     - One buffer drives 58 registers, 3.6 times the tree's cluster size, with no slew figure.
+     - medium
+     - The section gives its slew, 35.6 ps at SS with 39.3 fF (CT-16). The sign-off's clock slew check judges
+       it at every corner.
+     - the sign-off's clocks check
+     - open until the routed run
+   * - D6
+     - The order of the flops in a chain changes while the record says it stays true.
+     - medium
+     - The record holds each chain's length, which the new order keeps, and the scan shift check simulates the
+       order that the database holds. The section now says what the record holds.
+     - the scan shift check, which ``make signoff`` runs on the routed databases
+     - 20 of 20 chains shift on CT-17's clock tree stage; routed databases open until the release run
+   * - D7
+     - No FF or test-mode arrival of the divided clock is given.
+     - low
+     - A session with two corners loaded misreads the divided clock at FF, so these need a session of the fast
+       corner alone. The sign-off's port skew and hold checks in every mode judge them.
+     - the sign-off's clocks and timing checks
+     - open
+   * - D8
+     - Figures did not agree: 517.8 against 520.0 ps for the divider, 125.6 against 128.0 ps after it, and the
+       divider's target against an undefined middle.
+     - low
+     - The section now says which figures come before and after the stage's repair, and defines the target
+       from the midrange of the spine's other registers.
+     - the section
+     - corrected
+   * - D9
+     - "Nearest first" was undefined.
+     - low
+     - Each flop of a leaf net is the nearest to the one before it. Corrected.
+     - the section
+     - corrected
+   * - D10
+     - Removing the buffers of the old hops could remove buffers that also drive logic.
+     - low
+     - Only buffers that drive nothing once the scan inputs are taken off go. The section now says so.
+     - the stage's scan shift and equivalence at sign-off
+     - corrected in the text
+   * - D11
+     - The section Threshold voltage still said that every flop and clock buffer is LVT.
+     - low
+     - Corrected. ``dont_touch`` on the four cells stopped the stage's repair (CT-10 to CT-14), so their nets are
+       marked as clock nets instead.
+     - the section
+     - corrected
+   * - D12
+     - Only the chain end is kept off a synchronizer's first stage.
+     - low
+     - No change. The sign-off's crossing check fails a chain that ends on one, and a first stage inside a
+       chain passes it.
+     - the sign-off's crossings check
+     - passes on release 1.2
+   * - D13
+     - Release 1.2's hold-buffer counts named no run, and the divider's bullets broke the project's style.
+     - low
+     - Corrected.
+     - the section
+     - corrected

@@ -1427,20 +1427,21 @@ flop at its first drive and a tree of two levels, that is 217 ps at SS (trial CT
 divider and its registers cannot be narrower. The clock tree stage therefore shortens the divided clock
 (``flow/scripts/clock_dividers.tcl``):
 
-* the ``sns_clk`` tree is cut to its root buffer, which moves to the middle of its 58 registers, and the tree's
-  other buffers and dummy loads are taken off;
-* the clock path from the divider through that buffer takes faster cells: the divider becomes an SDFHx4 and it,
-  the inverter, the mux and the buffer become SLVT, four cells in all. Their nets are marked as clock nets, which
-  the SLVT limit and the ``vt`` stage leave as they are;
-* the divider's clock pin is then fed from the tree through a buffer of its own, early by half of what the
-  ``sns_clk`` registers come after it, beyond the middle of the spine's other registers, so that the divider
-  and its registers lie evenly about them.
+* The ``sns_clk`` tree is cut to its root buffer, which moves to the middle of its 58 registers, and the tree's
+  other buffers and dummy loads are taken off.
+* The clock path from the divider through that buffer takes faster cells. The divider becomes an SDFHx4, and it,
+  the inverter, the mux and the buffer become SLVT, four cells in all. Their output nets are marked as clock
+  nets, which the flow's SLVT step and the ``vt`` stage leave as they are.
+* The divider's clock pin is then fed from the tree through a buffer of its own. Its target is the midrange of
+  the spine's other registers, less half of what the ``sns_clk`` registers come after the divider, so that the
+  divider and its registers lie evenly about the others.
 
-In trial CT-17 the ``sns_clk`` registers come 125.6 ps after the divider. The divider is fed at 517.8 ps for a
-target of 510.4 ps, and after the stage's repair its registers come at 640.3 to 650.1 ps, on a clock of 20 ns.
-The sensor's ``CLK`` pin is fed from the ``sns_clk`` buffer's net. The sensor's test clock gate, held
-off the tree while it is built, joins the divider's clock net, so in the test modes it passes ``clk`` from the
-same point.
+In trial CT-17 the ``sns_clk`` registers come 125.6 ps after the divider as the stage measures it, with the
+spine's other registers at 541.0 to 605.5 ps. The divider is fed at 517.8 ps for a target of 510.4 ps. After the
+stage's repair the divider is clocked at 520.0 ps and its registers at 640.3 to 650.1 ps, on a clock of about
+20 ns. One BUFx24 drives the 58 registers with a slew of 35.6 ps at SS (trial CT-16, 39.3 fF). The sensor's
+``CLK`` pin is fed from that buffer's net. The sensor's test clock gate, held off the tree while it is built,
+joins the divider's clock net, so in the test modes it passes ``clk`` from the same point.
 
 ``reg_clk`` has a tree of its own from the west port.
 
@@ -1542,24 +1543,25 @@ The five falling-edge flops of the sensor interface stand at the start of chain 
 a rising-edge one would take that flop's new bit in the same cycle, and the chain would lose a bit. The longest
 chain takes 4,247 shift cycles to load, 42.5 us at 10 ns.
 
-The scan replacement stage stitches each chain in name order, since no tree exists yet. A shift path runs from
-one flop's ``QN`` straight to the next flop's ``SI``, so its hold rests on the clock-to-output of one flop and on
-how much later the next flop is clocked. The timer credits back the delay of the clock path that the two flops
-share (clock reconvergence pessimism removal) and charges the derates on the rest, so two flops on different
-branches of the tree lose up to about 30 ps of hold against two on one leaf net. In name order most hops cross
-leaf nets, and in release 1.2 about half of each level's hold buffers sat on scan inputs (2,145 of the
-engine's 4,478 and 3,301 of the cluster's 6,057, counted from each routed database).
+The scan replacement stage stitches each chain in name order, since no tree exists yet. A shift path runs from one
+flop's ``QN`` straight to the next flop's ``SI``, so its hold rests on the clock-to-output of one flop and on how
+much later the next flop is clocked. The timer credits back the delay of the clock path that the two flops share
+(clock reconvergence pessimism removal) and charges the derates on the rest, so two flops on different branches of
+the tree lose hold against two on one leaf net, the more the longer the path that they do not share. In name order
+most hops cross leaf nets, and in release 1.2 about half of each level's hold buffers sat on scan inputs (2,145 of
+the engine's 4,478 and 3,301 of the cluster's 6,057, counted by ``make clock-skew`` on engine-20 and cluster-20).
 
 The clock tree stage therefore stitches the chains again once the tree is built, before any repair
 (``flow/scripts/scan_reorder.tcl``). The flops of each group of chains that share a shift clock (the engine's
 four, the spine's chains 16 to 18, and chain 19) are taken in the order of a depth-first walk of the clock tree
-from the port: the flops on one leaf net follow each other, nearest first, and the branches below each tree
-net are taken in falling order of their registers' mean arrival at the fast corner, so that a hop goes to a flop
-clocked no later than the one before it where it can. Consecutive leaf nets then share the deepest branch that
-they can. The walk passes buffers, clock gates and the sensor clock mux, so each flop is reached as it is
-clocked in shift. The order is cut into chains of the old lengths, which keeps the scan replacement stage's
-record of the chains true, and the last flop of a chain is again kept off a synchronizer's first stage. The
-buffers that placement had put on the old hops go, and the stage then repairs as before.
+from the port. The flops on one leaf net follow each other, each the nearest to the one before it, and the
+branches below each tree net are taken in falling order of their registers' mean arrival at the fast corner.
+Consecutive leaf nets then share the deepest branch that they can. The walk passes buffers, clock gates and the
+sensor clock mux, so each flop is reached as it is clocked in shift. The falling-edge flops are walked first and
+lead the group, and the stage stops if a falling-edge flop would follow a rising-edge one. The order is cut into
+chains of the old lengths, which the scan replacement stage recorded and the scan shift check reads, and the last
+flop of a chain is again kept off a synchronizer's first stage. Buffers that placement had put on the old hops go
+where they then drive nothing, and the stage repairs as before.
 
 The sensor's test clock gate is held off the tree and clocked from the divider's feed buffer (see Clock tree).
 When the mux's test input hung on the core tree, the tree builder balanced it against the registers and the
@@ -1574,7 +1576,8 @@ not serve, because OpenSTA passes no rising edge through a clock gate whose ``SE
 Threshold voltage
 -----------------
 
-At most 28% of each level's cells may be SLVT. Synthesis maps to LVT first, so flops and clock buffers are LVT.
+At most 28% of each level's cells may be SLVT. Synthesis maps to LVT first, so flops and clock buffers are LVT,
+except the four SLVT cells of the ``sns_clk`` path (see Clock tree).
 After placement the flow holds SLVT at 26% of the cells by moving the SLVT cells with the most slack to LVT,
 which leaves two points for the clock tree and hold buffers.
 

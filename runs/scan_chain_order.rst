@@ -108,5 +108,20 @@ clock tree stage's own session, before the repair sessions of the other modes.
      - 959
      - 1,073
 
-The hops of the spine grow by 44% in length, about 12.8 mm of wire in all. The cluster's scan shift simulation
-was not run on a reordered database yet.
+The hops of the spine grow by 44% in length, about 12.8 mm of wire in all, and the trial's global route had no
+overflow.
+
+The scan shift check passed on CT-17's clock tree stage, with the placed engine of this flow as the netlist of
+the four engines and the chain lengths of the scan replacement stage that made the trial's placement (2,392 s,
+three simulations side by side)::
+
+   scan: chain 16 PASS  4247 flops on clk, 5 falling-edge, delay/inversion 4246/1 against 4246/1, 256 bits compared
+   scan: chain 17 PASS  4247 flops on clk, 0 falling-edge, delay/inversion 4247/1 against 4247/1, 256 bits compared
+   scan: chain 18 PASS  4247 flops on clk, 0 falling-edge, delay/inversion 4247/1 against 4247/1, 256 bits compared
+   scan: chain 19 PASS  179 flops on reg_clk, 0 falling-edge, delay/inversion 179/1 against 179/1, 4323 bits compared
+   scan: 20 of 20 chains pass
+
+The stage stops if a falling-edge flop would follow a rising-edge one. With the two edges swapped in a copy of
+the script, the stage stopped on CT-8's database::
+
+   scan_reorder: falling-edge flop u_sensor_if/sensor_trim\[3\]$_SDFF_NN1_ follows a rising-edge flop in chains 16 17 18

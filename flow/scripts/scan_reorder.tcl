@@ -283,6 +283,18 @@ proc reorder_scan_chains {groups clocks late_hop corner} {
       incr start $length
     }
 
+    # Check that no falling-edge flop follows a rising-edge one
+    set rising 0
+    foreach number $group {
+      foreach inst [dict get $new $number] {
+        if {![string match SDFL* [[$inst getMaster] getName]]} {
+          set rising 1
+        } elseif {$rising} {
+          error "scan_reorder: falling-edge flop [$inst getName] follows a rising-edge flop in chains $group"
+        }
+      }
+    }
+
     # Record where each chain leaves: the pin or port on the last flop's net that leads to scan_out
     set tails {}
     set candidates {}
