@@ -213,7 +213,9 @@ the table gives each finding with the change that followed.
        paths between the two clocks are timed by the sign-off as before.
      - ``make clock-skew``, which counts every register that ``clk`` clocks itself, the divider included;
        trial CT-7 at the clock tree stage
-     - met at the clock tree stage in trial CT-8: 64.5 ps with the divider, the ``sns_clk`` registers 210.8 ps after the spine's mean
+     - CT-8 spread 64.5 ps with the divider but 233.3 ps with the ``sns_clk`` registers too, which the target
+       counts; the divided clock was then shortened and its divider fed early (D-cases below). Trial CT-17:
+       130.0 ps at the clock tree stage, 134.2 ps routed
    * - C2
      - The section listed the sensor's ``CLK`` pin among the feeds from the spine's ``clk`` tree, where its 1.5 ns
        setup and the 2 to 6 ns ``CODE`` window cannot be met at 1.111 ns.
@@ -269,7 +271,8 @@ the table gives each finding with the change that followed.
      - The targets are judged on the routed layouts by ``make clock-skew``. The trim is made at the clock tree
        stage, and the routed offset is recorded with the run.
      - ``make clock-skew`` on the routed layouts
-     - open until the first routed run of the new tree
+     - routed trial CT-17: the spine's mean moved 11.0 ps earlier and the engines ended 10.9 to 15.5 ps after
+       it, within the 30 ps target; the release layouts are still to come
    * - C9
      - The early divider's scan output into the next flop of its chain needed about 244 ps of hold delay.
      - low
@@ -328,10 +331,10 @@ own margins once its pin is on ``sns_clk``, the crossings of ``reg_clk``, and th
 Divided clock and scan order review
 ===================================
 
-Two later changes of the specification were reviewed before their first routed run, by a reviewer who had only
-the requirements and the specification: the shortened ``sns_clk`` path with its early divider (section Clock
-tree) and the scan chains stitched again in the order of the tree (section Scan chains). The reviewer worked the
-divided clock's arrivals and margins, the test modes, the chains' function and the hold-buffer target from the
+Two later changes of the specification were reviewed after trial CT-17 and before any release layout, by a reviewer
+who had only the requirements and the specification: the shortened ``sns_clk`` path with its early divider (section
+Clock tree) and the scan chains stitched again in the order of the tree (section Scan chains). The reviewer worked
+the divided clock's arrivals and margins, the test modes, the chains' function and the hold-buffer target from the
 text alone, without the scripts or the run records.
 
 .. list-table::
@@ -367,7 +370,7 @@ text alone, without the scripts or the run records.
      - medium
      - The target is judged on the routed cluster with extracted parasitics.
      - ``make clock-skew`` on the routed cluster
-     - open until the routed run
+     - 134.2 ps on the routed trial CT-17; the release layout is still to come
    * - D4
      - The hold-buffer target was not shown to hold, since about 2,756 of release 1.2's buffers were not on
        scan inputs.

@@ -103,13 +103,19 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 1,407 s (23 min)
      - the detailed route of a 14-thread cluster layout, at ``nice -n 5``
      - *CI trials*
+   * - ``c468e20``
+     - pass
+     - 2,212 s (37 min)
+     - the detailed route of a 14-thread cluster trial, at ``nice -n 5``
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
 passed.
 
 With the machine otherwise idle a trial of ``make -j3 test`` took 14 to 19 minutes. Beside layout or sign-off runs
-it took up to 25 minutes. The trial of ``1a1a72d`` ran the parts one after another and is not comparable.
+it took up to 25 minutes, and 37 minutes beside the detailed route of a cluster trial at 14 threads. The trial of
+``1a1a72d`` ran the parts one after another and is not comparable.
 
 The record of cluster-16 notes a CI trial at the lowest priority beside that run without naming its commit or
 time, so it is not listed. The README at ``60db12e`` gave CI about 40 minutes without naming a trial. Only three

@@ -135,6 +135,61 @@ since the repair keeps 15 ps of hold margin and a flop's own clock-to-output at 
 chains of the spine are stitched in name order before placement. That is the next place to cut hold buffers, and
 it is not part of these trials.
 
-Not run in the trials: the ``capture`` and ``func`` repair sessions after the tree, routing, and any figure from
-extraction. The ``sns_clk`` registers' fast-corner arrival is not read, because a session with both corners
+Not run in trials CT-0 to CT-16: the ``capture`` and ``func`` repair sessions after the tree, routing, and any
+figure from extraction. The ``sns_clk`` registers' fast-corner arrival is not read, because a session with both corners
 loaded gives a divided clock the slow corner's latency up to its divider at FF too.
+
+Routed trial
+------------
+
+CT-17 met the engine and spread targets at the clock tree stage, so it went on through the flow's later stages
+with the stage scripts of its copy, called one after another as ``make`` calls them (``capture``, ``func@fast``
+and ``func`` sessions, global and detailed routing at 14 threads, extraction). The copy is the working tree of
+``151efdd`` before one setting was renamed. Global routing had no overflow, and the detailed router ended with no
+violations after 68 minutes (the stage 72), beside a CI trial and a scan shift simulation.
+
+``make clock-skew``'s scripts then read the routed cluster flat with extracted parasitics, with engine-20's routed
+netlist and parasitics as the four engines (the trial's placement and engine views came from that engine):
+
+.. list-table:: Routed trial CT-17 against release 1.2, flat at SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (cluster-20)
+     - CT-17, clock tree stage
+     - CT-17, routed
+   * - engine register means from the spine's mean
+     - +45.5 to +163.3
+     - -2.3 to -2.1
+     - +10.9 to +15.5
+   * - spread of the four engine means
+     - 117.8
+     - 0.2
+     - 4.6
+   * - spine's registers with the ``sns_clk`` registers
+     - 337.5 to 578.3 (240.9)
+     - 520.0 to 650.1 (130.0)
+     - 502.9 to 637.2 (134.2)
+   * - spine's registers on ``clk`` itself, the divider included
+     - 337.5 to 454.2 (116.7)
+     - 520.0 to 606.8 (86.8)
+     - 502.9 to 594.7 (91.7)
+   * - spine's mean
+     -
+     - 562.3
+     - 551.3
+   * - cluster hold buffers
+     - 6,057 (routed, after the ECO)
+     - 2,482 (the stage logs, after the mode sessions)
+     - 2,782 (before the ECO)
+
+``make clock-skew``'s judged targets (engine offsets within 30 ps, engine means within 20 ps, spread within 150
+ps) pass on the routed trial::
+
+   every spine register                 12741    502.9    637.2    551.3    134.2
+   u_engine1     223.9    233.1    9096    543.6    619.0    566.8     75.4    +15.5
+   CLOCK SKEW PASS
+
+Routing moved the spine's mean 11.0 ps earlier and the engines' pins 3 to 7 ps later, so the engines ended 10.9
+to 15.5 ps after the spine at SS, against 2.2 ps before it at the clock tree stage. At FF they are 11.0 to 14.4
+ps after it. The divider moved 17.1 ps earlier and its registers' mean 13.8 ps, so the spread grew by 4.2 ps.

@@ -44,36 +44,30 @@ hold uncertainty.
 Release 1.2 is signed off: one `make signoff` from a clean clone passes both levels and every project check
 (*Release notes*, section 1.2). The bench of `57f4a5e` catches 30 of 30 mutants at the cluster.
 
-Release 1.3 is under way at the head of the branch (commits `0bf0f54` to `f3a6205`) and has not been laid out
-end to end, so the table remains release 1.2's. Each figure below names its run. Closed so far:
+Release 1.3 is under way at the head of the branch and has not been laid out end to end, so the table remains
+release 1.2's. Closed so far, each with its run record:
 
-* A new clock distribution for the cluster (specification, section Clock tree), reviewed before its first
-  layout run (*Design review results*). A trunk to a centre buffer carries the spine's tree and four equal
-  engine branches. At the clock tree stage (trial CT-8, *Cluster: clock tree trials*) the engines come 2.2 ps
-  before the spine at SS, the four within 0.2 ps, and the spine spreads over 64.5 ps (release 1.2: +47 to +164
-  ps and 240.9 ps). That stage's hold buffers fell from 6,968 to 4,444.
+* The release 1.2 baseline, rebuilt byte for byte and measured by `make clock-skew` and `make power-split`
+  (*Clock and power baseline of release 1.2*). Every clock target misses there, and `signoff/pending` lists
+  `clock-skew` until a routed 1.3 layout meets it.
+* A new cluster clock distribution (specification, section Clock tree), reviewed twice (*Design review
+  results*). At the clock tree stage of trial CT-17 the engines come 2.2 ps before the spine at SS, the
+  four within 0.2 ps, and the spine's registers spread over 130.0 ps with the `sns_clk` registers (release 1.2:
+  +45 to +163 ps and 240.9 ps).
+* Scan chains stitched again in the order of the tree. At the clock tree stage the engine's hold buffers fall
+  from 3,010 to 1,524 and the cluster's from 4,444 to 2,469 (*Scan chains stitched by the clock tree*).
 * The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
-* A `vt` stage after the ECO, which cut the rebuilt 1.2 engine's SS leakage by 37% at +30 ps setup
-  (*Engine: threshold voltage recovery*).
-* The release 1.2 baseline, rebuilt byte for byte (engine-20, cluster-20) and measured by `make clock-skew` and
-  `make power-split` (*Clock and power baseline of release 1.2*): engines +45.5 to +163.3 ps from the spine,
-  spread 240.9 ps, 6,057 hold buffers in the cluster, and the cluster's 190.873 mW split into its parts. Every
-  clock target misses there, and `signoff/pending` lists `clock-skew` until a routed 1.3 layout meets it.
-* Liberty views whose `clk` insertion arcs are measured on the routed tree, tried on the rebuilt 1.2 engine
-  (integration notes). The cluster's come with its next layout.
+* A `vt` stage after the ECO, which cut the 1.2 engine's SS leakage by 37% (*Engine: threshold voltage
+  recovery*), and Liberty views whose `clk` insertion arcs are measured on the routed tree (integration notes).
 
 Open:
 
-* Release 1.3's targets on routed layouts: the engines within 30 ps of the spine's mean and 20 ps of each other,
-  the spine within 150 ps (`make clock-skew`), half of release 1.2's hold buffers (most left sit on the spine's
-  name-ordered scan chains), power below 190.9 mW at the cluster and at most 43.3 mW at the engine, and sign-off
-  setup of +20 ps and hold of +3 ps at both levels. The engine is laid out again, since the shared tree script
-  now measures its SRAM feeds.
+* Every release 1.3 target on routed layouts and at sign-off. No engine has been laid out with the current flow.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
 * Engine views carry no derates, so the cluster scales their hold checks by 1.10.
 * Every timing figure rests on typical-only SRAM views, so it is an estimate.
-* The cluster's scan shift simulation (27 minutes) is not in CI.
+* CI shifts only the engine's chains as placement stitches them. `make signoff` shifts both levels' routed chains.
 * Hold into `sns_clk` is left to a fast-corner hold ECO, because two-corner sessions misread it.
 * The bench tests the length walk's lower bound only at step 7.
 
@@ -91,4 +85,5 @@ pytest, and `xvfb-run` for `make picture`.
 | `make picture` | Both layout pictures from `build/` |
 
 CI (`.ci/run`) installs its packages and calls `make -j3 test`. From a clean clone it passes in 14 to 19 minutes
-on an idle machine of 15 cores, and in up to 25 minutes beside a layout or sign-off run (run record *CI trials*).
+on an idle machine of 15 cores, and in up to 37 minutes beside a layout or sign-off run (run record *CI
+trials*).
