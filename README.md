@@ -51,9 +51,9 @@ release 1.2's. Closed so far, each with its run record:
   (*Clock and power baseline of release 1.2*). Every clock target misses there, and `signoff/pending` lists
   `clock-skew` until a routed 1.3 layout meets it.
 * A new cluster clock distribution (specification, section Clock tree), reviewed twice (*Design review
-  results*). At the clock tree stage of trial CT-17 the engines come 2.2 ps before the spine at SS, the
-  four within 0.2 ps, and the spine's registers spread over 130.0 ps with the `sns_clk` registers (release 1.2:
-  +45 to +163 ps and 240.9 ps).
+  results*). Routed in trial CT-17 and read flat at SS, the engines come 10.9 to 15.5 ps after the spine, the
+  four within 4.6 ps, and the spine's registers spread over 134.2 ps with the `sns_clk` registers (release 1.2:
+  +45.5 to +163.3 ps, 117.8 ps and 240.9 ps; *Cluster: clock tree trials*).
 * Scan chains stitched again in the order of the tree. At the clock tree stage the engine's hold buffers fall
   from 3,010 to 1,524 and the cluster's from 4,444 to 2,469 (*Scan chains stitched by the clock tree*).
 * The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
