@@ -1409,17 +1409,17 @@ BUFx12 beside each pin, which keeps the pin's edge sharp against the engine's ro
 branches have the same length, so the pins are clocked within 0.2 ps of each other, and no engine hangs behind
 another's feed.
 
-No branch can bring the clock to the engine pins early enough to meet the spine's own tree. The engines' pins
-are clocked 226 ps after the port, through four buffers and about 270 um of wire, and with the engines' 334.1 ps
-their registers come at 560 ps. The spine's tree reaches its registers at a mean of 422.1 ps from the port, and
-at 515.0 ps once it hangs from the centre. The flow therefore makes the spine's tree later still. A BUFx4 delay
-buffer goes in beside the centre buffer, either ahead of the spine's tree or ahead of the side buffers, one at a
-time, until the engines' mean is within 10 ps of the spine's or the last buffer carries the difference across
-zero. The engine's own tree is left as it is, because a shorter one would need the engine laid out again, and
-its registers already lie within 74.3 ps of each other. In trials CT-8 and CT-17 one delay buffer ahead of the spine's tree
-(47.3 ps, since it drives the wire to the spine's root) put the spine's mean at 562.3 ps, 2.2 ps after the
-engines'. At FF the same tree puts the engines' registers at 348.1 ps and the spine's mean at 340.1 ps, 8.0 ps
-apart the other way. The trim is made at SS.
+No branch can bring the clock to the engine pins early enough to meet the spine's own tree. The engines' pins are
+clocked 226 ps after the port, through four buffers and about 270 um of wire, and with the engines' 334.1 ps their
+registers come at 560 ps. The spine's tree reaches its registers at a mean of 422.1 ps from the port, and at 515.0
+ps once it hangs from the centre. The flow therefore makes the spine's tree later still. A BUFx4 delay buffer goes
+in beside the centre buffer, either ahead of the spine's tree or ahead of the side buffers, one at a time, until the
+engines' mean is within 10 ps of the spine's or the last buffer carries the difference across zero. The engine's own
+tree is left as it is, because a shorter one would need the engine laid out again, and its registers already lie
+within 74.3 ps of each other. In trials CT-8 and CT-17 one delay buffer ahead of the spine's tree (47.3 ps, since it
+drives the wire to the spine's root) put the spine's mean at 562.3 ps, 2.2 ps after the engines'. At FF the same
+tree puts the engines' registers at 348.1 ps and the spine's mean at 340.1 ps, 8.0 ps apart the other way. The trim
+is made at SS.
 
 The ``sns_clk`` registers are clocked from ``clk`` through the divider flop, an inverter, the test clock mux
 and a tree of their own, so they come after the divider by all of that. As the tree builder makes it, with the

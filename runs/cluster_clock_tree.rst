@@ -136,8 +136,8 @@ chains of the spine are stitched in name order before placement. That is the nex
 it is not part of these trials.
 
 Not run in trials CT-0 to CT-16: the ``capture`` and ``func`` repair sessions after the tree, routing, and any
-figure from extraction. The ``sns_clk`` registers' fast-corner arrival is not read, because a session with both corners
-loaded gives a divided clock the slow corner's latency up to its divider at FF too.
+figure from extraction. The ``sns_clk`` registers' fast-corner arrival is not read, because a session with both
+corners loaded gives a divided clock the slow corner's latency up to its divider at FF too.
 
 Routed trial
 ------------
