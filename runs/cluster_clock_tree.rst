@@ -193,3 +193,15 @@ ps) pass on the routed trial::
 Routing moved the spine's mean 11.0 ps earlier and the engines' pins 3 to 7 ps later, so the engines ended 10.9
 to 15.5 ps after the spine at SS, against 2.2 ps before it at the clock tree stage. At FF they are 11.0 to 14.4
 ps after it. The divider moved 17.1 ps earlier and its registers' mean 13.8 ps, so the spread grew by 4.2 ps.
+
+The cluster's ECO then repaired hold against the extracted wires. The fast-corner hold ECO inserted 159 buffers,
+for the divided clock's registers and the engine inputs. With the ECO's hold margin at 15 ps, the ECO found 664
+endpoints under it, the worst at +2.7 ps (``u_engine2/tbl_data[23]``), and inserted 846 buffers, as many as
+release 1.2's ECO (827). That would have put the routed cluster at about 3,787 hold buffers, over the target of
+3,028. The run was stopped before its detailed route, and the margin lowered to 10 ps: the ECO routes every net
+again, which moved slack by up to 7 ps on another block, and the sign-off asks for +3 ps. The cluster is timed
+flat at sign-off, so it keeps none of the margin that a block keeps for flat timing. With 10 ps the ECO found one
+endpoint under the margin and inserted one buffer::
+
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
