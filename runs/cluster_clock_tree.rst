@@ -205,3 +205,29 @@ endpoint under the margin and inserted one buffer::
 
    [INFO RSZ-0046] Found 1 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+The ECO's detailed route ended with no violations, and the flow's own report after it gives no setup violation
+and a worst hold of +10.02 ps. ``scripts/cell_counts.tcl`` on the ECO's database:
+
+.. list-table:: Hold buffers of the routed cluster
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (cluster-20)
+     - Routed trial CT-17, after the ECO
+   * - hold buffers
+     - 6,057 (441.6 um2)
+     - 2,942 (214.5 um2)
+   * - of them on scan inputs
+     - 3,301
+     - 479
+   * - on data inputs
+     - 778
+     - 987
+   * - on other pins (logic, macros and ports)
+     - 1,978
+     - 1,476
+
+The count is under the target of 3,028 (half of release 1.2's) by 86. The trial stopped there: its ``vt`` and
+finishing stages, which add no hold buffer, were cut off by the end of the session, and it was not signed off,
+so its sign-off hold with the ECO's 10 ps margin is not known.

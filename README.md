@@ -54,8 +54,9 @@ release 1.2's. Closed so far, each with its run record:
   results*). Routed in trial CT-17 and read flat at SS, the engines come 10.9 to 15.5 ps after the spine, the
   four within 4.6 ps, and the spine's registers spread over 134.2 ps with the `sns_clk` registers (release 1.2:
   +45.5 to +163.3 ps, 117.8 ps and 240.9 ps; *Cluster: clock tree trials*).
-* Scan chains stitched again in the order of the tree. At the clock tree stage the engine's hold buffers fall
-  from 3,010 to 1,524 and the cluster's from 4,444 to 2,469 (*Scan chains stitched by the clock tree*).
+* Scan chains stitched again in the order of the tree (*Scan chains stitched by the clock tree*), and the
+  cluster ECO's hold margin cut from 15 to 10 ps. The engine's hold buffers at the clock tree stage fall from
+  3,010 to 1,524. The routed trial CT-17 holds 2,942 after its ECO, under half of release 1.2's 6,057.
 * The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
 * A `vt` stage after the ECO, which cut the 1.2 engine's SS leakage by 37% (*Engine: threshold voltage
   recovery*), and Liberty views whose `clk` insertion arcs are measured on the routed tree (integration notes).
