@@ -378,7 +378,8 @@ text alone, without the scripts or the run records.
      - Counted at each stage by ``scripts/cell_counts.tcl``, split by the pins that each chain of buffers ends
        on.
      - ``make clock-skew`` on the routed cluster
-     - 2,469 at the clock tree stage's own session in CT-17; routed count open
+     - 2,469 at the clock tree stage's own session in CT-17, 2,942 after the routed trial's ECO with its hold
+       margin cut to 10 ps (target 3,028)
    * - D5
      - One buffer drives 58 registers, 3.6 times the tree's cluster size, with no slew figure.
      - medium
