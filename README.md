@@ -51,7 +51,7 @@ release 1.2's. Closed so far, each with its run record:
   (*Clock and power baseline of release 1.2*). Every clock target misses there, and `signoff/pending` lists
   `clock-skew` until a routed 1.3 layout meets it.
 * A new cluster clock distribution (specification, section Clock tree), reviewed twice (*Design review
-  results*). Routed in trial CT-17 and read flat at SS, the engines come 10.9 to 15.5 ps after the spine, the
+  results*). Routed in trial CT-17 (flow of `151efdd`) and read flat at SS, the engines come 10.9 to 15.5 ps after the spine, the
   four within 4.6 ps, and the spine's registers spread over 134.2 ps with the `sns_clk` registers (release 1.2:
   +45.5 to +163.3 ps, 117.8 ps and 240.9 ps; *Cluster: clock tree trials*).
 * Scan chains stitched again in the order of the tree (*Scan chains stitched by the clock tree*), and the
@@ -63,7 +63,8 @@ release 1.2's. Closed so far, each with its run record:
 
 Open:
 
-* Every release 1.3 target on routed layouts and at sign-off. No engine has been laid out with the current flow.
+* Release 1.3 itself: layouts of the current flow, sign-off of both levels, power at TT and sign-off slack.
+  No engine has been laid out with the current flow.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
 * Engine views carry no derates, so the cluster scales their hold checks by 1.10.
