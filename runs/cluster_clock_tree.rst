@@ -231,3 +231,11 @@ and a worst hold of +10.02 ps. ``scripts/cell_counts.tcl`` on the ECO's database
 The count is under the target of 3,028 (half of release 1.2's) by 86. The trial stopped there: its ``vt`` and
 finishing stages, which add no hold buffer, were cut off by the end of the session, and it was not signed off,
 so its sign-off hold with the ECO's 10 ps margin is not known.
+
+Read again after the ECO, with its extracted wires, ``make clock-skew``'s scripts still pass at SS: the engines
+come 11.1 to 16.2 ps after the spine's mean of 551.3 ps, within 5.1 ps of each other, and the spine's registers
+spread over 134.7 ps (502.7 to 637.4 ps) with the ``sns_clk`` registers::
+
+   every spine register                 12741    502.7    637.4    551.3    134.7
+   u_engine1     224.7    233.8    9096    544.3    619.7    567.5     75.4    +16.2
+   CLOCK SKEW PASS

@@ -51,8 +51,8 @@ release 1.2's. Closed so far, each with its run record:
   (*Clock and power baseline of release 1.2*). Every clock target misses there, and `signoff/pending` lists
   `clock-skew` until a routed 1.3 layout meets it.
 * A new cluster clock distribution (specification, section Clock tree), reviewed twice (*Design review
-  results*). Routed in trial CT-17 (flow of `151efdd`) and read flat at SS, the engines come 10.9 to 15.5 ps after the spine, the
-  four within 4.6 ps, and the spine's registers spread over 134.2 ps with the `sns_clk` registers (release 1.2:
+  results*). Routed in trial CT-17 (flow of `151efdd`) and read flat at SS after its ECO, the engines come 11.1 to 16.2 ps
+  after the spine, the four within 5.1 ps, and the spine's registers spread over 134.7 ps with the `sns_clk` registers (release 1.2:
   +45.5 to +163.3 ps, 117.8 ps and 240.9 ps; *Cluster: clock tree trials*).
 * Scan chains stitched again in the order of the tree (*Scan chains stitched by the clock tree*), and the
   cluster ECO's hold margin cut from 15 to 10 ps. The engine's hold buffers at the clock tree stage fall from
