@@ -125,3 +125,14 @@ The stage stops if a falling-edge flop would follow a rising-edge one. With the 
 the script, the stage stopped on CT-8's database::
 
    scan_reorder: falling-edge flop u_sensor_if/sensor_trim\[3\]$_SDFF_NN1_ follows a rising-edge flop in chains 16 17 18
+
+The tree-order column of the engine is the clock tree stage of a layout run of the working tree just before
+``151efdd``. That tree differed from the commit in the sensor divider's code, which the engine does not run, and
+in how the SLVT step recognised cells that it must leave. The run routed the engine (detailed route in about an
+hour) and inserted 292 hold buffers in its ECO's repair, but the kernel's out-of-memory killer ended the ECO at
+24 GB, while the cluster trial's detailed route (22 GB) and a scan shift simulation ran beside it on the 47 GB
+machine::
+
+   Out of memory: Killed process 1126 (openroad.bin) total-vm:24603956kB, anon-rss:23836140kB
+
+So no routed engine of this flow exists yet, and the engine's routed hold-buffer count is open.

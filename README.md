@@ -56,7 +56,7 @@ release 1.2's. Closed so far, each with its run record:
   +45.5 to +163.3 ps, 117.8 ps and 240.9 ps; *Cluster: clock tree trials*).
 * Scan chains stitched again in the order of the tree (*Scan chains stitched by the clock tree*), and the
   cluster ECO's hold margin cut from 15 to 10 ps. The engine's hold buffers at the clock tree stage fall from
-  3,010 to 1,524. The routed trial CT-17 holds 2,942 after its ECO, under half of release 1.2's 6,057.
+  3,010 to 1,524 (same placement, working tree of `151efdd`). The routed trial CT-17 holds 2,942 after its ECO, under half of release 1.2's 6,057.
 * The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
 * A `vt` stage after the ECO, which cut the 1.2 engine's SS leakage by 37% (*Engine: threshold voltage
   recovery*), and Liberty views whose `clk` insertion arcs are measured on the routed tree (integration notes).
