@@ -231,11 +231,12 @@ module bsd_eng_slots (
     term_cause = term_code[term_slot];
   end
 
-  // find slots with tables and 160 bits buffered or the end mark
+  // Find slots with tables and 160 bits buffered or the end mark. A slot whose ABORT arrives in this cycle
+  // is ended by the chunk state block at this edge, so it must not become the owner at the same edge.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       buffered_bits[s] = {6'(wr_ptr[s] - fp[s]), 6'd0} - {6'd0, ctx_bitoff[s]};
-      eligible[s] = busy[s] && !ended[s] && !term_pending[s] && !abort_pending[s] && !owned[s]
+      eligible[s] = busy[s] && !ended[s] && !term_pending[s] && !abort_pending[s] && !owned[s] && !ctl_abort[s]
                     && (end_valid[s] || (buffered_bits[s] >= 12'd160));
     end
   end

@@ -56,11 +56,17 @@ module bsd_sensor_if (
   logic        code_request_seen;
   logic        code_ack;
 
-  // Divide clk by 18. The divider is reset with the core and restarts at release.
+  // Divide clk by 18. The core reset stops the divider in its low phase only: a high phase that the reset
+  // meets runs its full 9 cycles first, so no pulse on sns_clk is cut short. rst_n lasts at least 64 cycles,
+  // so the divider is stopped at count 0 when the reset ends, and it restarts from there at release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      divide_count <= '0;
-      divided_clk <= 1'b0;
+      if (divided_clk && (divide_count != 4'd8)) begin
+        divide_count <= divide_count + 4'd1;
+      end else begin
+        divide_count <= '0;
+        divided_clk <= 1'b0;
+      end
     end else if (divide_count == 4'd8) begin
       divide_count <= '0;
       divided_clk <= !divided_clk;
@@ -122,7 +128,7 @@ module bsd_sensor_if (
   always_ff @(posedge sns_clk) begin
     if (!sns_rst_n) begin
       settings_ack <= 1'b0;
-      run_en <= 1'b1;
+      run_en <= 1'b0;
       run_trim <= 4'h8;
       run_thresh <= 12'hFFF;
     end else if (settings_seen && !settings_ack) begin
@@ -135,10 +141,11 @@ module bsd_sensor_if (
     end
   end
 
-  // Launch EN and TRIM on the falling edge for hold margin at the sensor.
+  // Launch EN and TRIM on the falling edge for hold margin at the sensor. The domain resets with EN low, so
+  // that no conversion is captured before the first settings from SNS_CTRL and OT_THRESH arrive.
   always_ff @(negedge sns_clk) begin
     if (!sns_rst_n) begin
-      sensor_en <= 1'b1;
+      sensor_en <= 1'b0;
       sensor_trim <= 4'h8;
     end else begin
       sensor_en <= run_en;
