@@ -530,8 +530,8 @@ accepts a transfer while the logic behind it is in reset. ``seg_ready``, ``seg_s
      - kept, except TEMP[16]
      - return to reset values, and the sensor receives the reset SNS_CTRL and OT_THRESH once it ends
    * - ``ot_alarm``, TEMP[16]
-     - 0 within 3 ``reg_clk`` cycles of the core reset, until the sensor domain is up again about 72 ``clk``
-       cycles after it ends
+     - 0 within 3 ``reg_clk`` cycles of the core reset; ``ot_alarm`` until the sensor domain is up again about
+       72 ``clk`` cycles after it ends, TEMP[16] until a code converted with SNS_CTRL.EN = 1 is captured after that
      - 0 during reset
 
 After ``reg_rst_n`` rises, an access in the first ``reg_clk`` cycle is served normally, and so is a request

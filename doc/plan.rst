@@ -384,8 +384,8 @@ Stream scheduling and switching
 The engine stays on the active slot until its chunk ends or it starves. A slot starves when it cannot step for
 lack of bits, its end word is not yet merged, and nothing is in the prefetch word, in flight or left in its
 FIFO region. The engine then switches to another eligible slot, in round-robin order after the last owner. A
-slot is eligible when it has seen START, its chunk has not ended, no termination or abort is pending, and it
-holds either its end mark or at least 160 bits (buffered words times 64 less the bits already decoded from the
+slot is eligible when it has seen START, its chunk has not ended, no termination or abort is pending (an
+ABORT that arrives in the cycle of the pick counts), and it holds either its end mark or at least 160 bits (buffered words times 64 less the bits already decoded from the
 first of them). Because of the 160-bit rule every stream runs at least eight codes unless its chunk ends. A
 starved owner with no eligible slot keeps the engine.
 
@@ -551,7 +551,9 @@ into ``reg_clk`` and is registered once more as ``ot_alarm``.
 
 SNS_CTRL and OT_THRESH cross from ``reg_clk`` to ``sns_clk`` together as one 17-bit word through a four-phase
 handshake with held data. The register side starts a transfer whenever the registers differ from the word last
-sent, and again after either reset, because the sensor domain resets to its own copy of the reset values. Each
+sent, and again after either reset. The sensor domain resets with EN low (TRIM 8, threshold 0xFFF), so it
+captures no code and raises no alarm until the first word arrives, and every code it captures was converted with
+SNS_CTRL's EN and TRIM and is compared with OT_THRESH. Each
 captured code and its valid bit cross back to ``reg_clk`` the same way into TEMP. No multi-bit value passes
 through a plain two-flop synchronizer.
 
@@ -588,7 +590,9 @@ handshake whose data is held stable while it is sampled. The generated ``sns_clk
 its crossings to ``reg_clk`` are asynchronous.
 
 The divider counts ``clk`` cycles from 0 to 8 and toggles its output flop at the end of each count, which gives
-a period of 18 ``clk`` cycles with 50% duty. ``sns_clk`` is taken from the clock mux ``u_sns_mux`` after the
+a period of 18 ``clk`` cycles with 50% duty. The core reset stops it in its low phase only: a high phase that the
+reset meets runs its full 9 cycles first, so no phase on the sensor's ``CLK`` is shorter than 9 ``clk`` cycles
+(10.0 ns, against the sensor's 4 ns minimum pulse width). ``sns_clk`` is taken from the clock mux ``u_sns_mux`` after the
 divider flop, which selects the test clock when ``test_mode`` is 1 and the divider output otherwise. The mux
 select is ``test_mode`` alone, so a change of ``scan_en`` never switches a clock, and the shifted-in divider state
 cannot glitch the sensor clock. The test clock is ``clk`` through the clock gate ``u_sns_test_gate``, which
@@ -642,7 +646,9 @@ registers it again. Each engine has its own pipeline flop, which makes its ``rst
 register next to it. Assertion and release both take effect in the spine units 4 to 5 ``clk`` cycles after the
 input changes, and inside the engines 6 to 7 cycles after it.
 
-The sensor divider is reset with the core and restarts when the core reset ends. The ``sns_clk`` domain reset
+The sensor divider stops in its low phase at count 0 at most 9 ``clk`` cycles after the core reset reaches it,
+well inside the 64 cycles of the shortest ``rst_n``, and restarts from there when the core reset ends. The
+``sns_clk`` domain reset
 is the synchronized core reset held for 40 more ``clk`` cycles by a counter in the ``clk`` domain, then
 synchronized into ``sns_clk``. The divider produces its first rising edge 9 ``clk`` cycles after release and
 its second after 27, both inside the 40-cycle hold, so both synchronizer stages load the reset value and the
@@ -658,7 +664,8 @@ its registers. A core access in flight completes with the error response, and ST
 register side sees the core out of reset. The sensor domain is reset after the core reset ends. The register
 side sees the sensor domain down within three ``reg_clk`` cycles of the core reset, and then clears TEMP's valid
 bit and holds ``ot_alarm`` at 0. Both stay so until the sensor domain is up again, 72 ``clk`` cycles after the
-core reset ends and one synchronizer later, when the settings are sent again and codes flow.
+core reset ends and one synchronizer later, when the settings are sent again. Codes are captured once they
+have arrived, and only while SNS_CTRL.EN is 1, so TEMP[16] stays 0 after a core reset made with EN low.
 
 Register reset alone
 --------------------
