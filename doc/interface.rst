@@ -219,7 +219,7 @@ Header
 #. For each table, a 5-bit starting length ``curr`` and then, for each symbol 0 to ``nsym`` - 1, pairs of bits
    while the next bit is 1: a second bit of 0 adds one to ``curr`` and a 1 subtracts one. A 0 in place of the
    first bit of a pair ends the symbol, whose length is ``curr``.
-#. Padding to a byte boundary, ignored.
+#. Padding to a byte boundary. The padding and any bytes after it in the header segment are ignored.
 
 A header is legal when all of the following hold.
 
@@ -229,7 +229,7 @@ A header is legal when all of the following hold.
 * ``nInUse`` is at least 1, so ``nsym`` is 3 to 258.
 * ``curr`` is 1 to 20 at the end of every symbol and at every step inside it.
 * No table is over-full: the sum of 2^-length over its symbols is at most 1. An incomplete code is legal.
-* The header's bits end within the header segment's last valid byte.
+* The header's bits end at or before the header segment's last valid byte.
 
 Codes are canonical. For each table, with ``code = 0``, for each length *L* from 1 to 20 the symbols of length
 *L* are given codes in increasing symbol order, adding one after each, and ``code`` is shifted left by one
@@ -318,17 +318,19 @@ An access is a four-phase handshake on ``reg_clk``.
      - lowers ``reg_ack``
 
 An access starts on a rising ``reg_req``, and you must not raise ``reg_req`` again until ``reg_ack`` is low.
-Each request gets exactly one ``reg_ack``, except one that is in flight when ``reg_rst_n`` falls, which gets
-none. ``reg_ack`` rises 2 ``reg_clk`` cycles after ``reg_req`` for a register-domain access and within 10
-cycles for a core-domain access, and falls 2 cycles after ``reg_req`` falls. A read returns the register and
-a write returns ``reg_rdata`` = 0. Unmapped addresses read 0 and ignore writes. Writes to read-only registers and bits are ignored.
+Each request gets exactly one ``reg_ack``, except one that is in flight when ``reg_rst_n`` falls. Such an
+access can still complete at the first or second ``reg_clk`` edge after the fall (the third when the fall meets
+the first edge), and its ``reg_ack`` then falls with the reset. Otherwise it gets none. ``reg_ack`` rises 2
+``reg_clk`` cycles after ``reg_req`` for a register-domain access and within 10 cycles for a core-domain access,
+and falls 2 cycles after ``reg_req`` falls. A read returns the register and a write returns ``reg_rdata`` = 0.
+Unmapped addresses read 0 and ignore writes. Writes to read-only registers and bits are ignored.
 
 The ID, STATUS, sensor and alarm registers are in the register domain. The others are in the core domain and
-take longer, because each access crosses to ``clk`` and back. An access to a core-domain register that starts
-while the core domain is in reset, or during which the core domain enters reset, completes with ``reg_rdata``
-= 0xFFFFFFFF, does not perform a write and sets STATUS.ACCESS_ERROR. STATUS[0] shows whether the core domain is
-in reset as the register side sees it. A core access that starts while STATUS[0] reads 1 waits up to 5
-``reg_clk`` cycles for it to fall, and is then served normally, or else gets the error response.
+take longer, because each access crosses to ``clk`` and back. STATUS[0] shows whether the core domain is in
+reset as the register side sees it. A core access that starts while STATUS[0] reads 1 is served normally if
+STATUS[0] falls within 5 ``reg_clk`` cycles. Otherwise, and when the core domain enters reset during the access,
+the access gets the error response, which completes it with ``reg_rdata`` = 0xFFFFFFFF, performs no write and
+sets STATUS.ACCESS_ERROR.
 
 Register map
 ============
@@ -490,9 +492,9 @@ ERR_CAUSE takes the code and the stream, and CHUNKS and ERRORS each count one.
 
 Code 2 is never produced. When one code meets several conditions, NO_SELECTOR is reported first, then
 BAD_CODE, then TRUNCATED. An abort takes effect before the stream's next code, so which code that is depends on
-timing. SYMBOLS counts EOB and the symbol that found OVERSIZE, but not a code that found BAD_CODE or TRUNCATED.
-ERR_STATUS, ERR_CAUSE, CHUNKS and ERRORS show a chunk end within 2 ``clk`` cycles after its final write is
-accepted.
+timing, and an aborted chunk's final write does not wait for more of its body. SYMBOLS counts EOB and the symbol
+that found OVERSIZE, but not a code that found BAD_CODE or TRUNCATED. ERR_STATUS, ERR_CAUSE, CHUNKS and ERRORS
+show a chunk end within 2 ``clk`` cycles after its final write is accepted.
 
 Reset behaviour
 ===============
@@ -521,8 +523,10 @@ accepts a transfer while the logic behind it is in reset. ``seg_ready``, ``seg_s
      - lost without a final write; you restart each stream with a new chunk
      - decoding continues
    * - ``reg_ack``
-     - a core access in flight or started during reset ends with the error response
-     - 0 during reset; an access in flight gets no ``reg_ack``, and you lower ``reg_req`` before the next
+     - a core access in flight gets the error response, and one that starts during reset is answered as
+       section Register port describes
+     - 0 during reset; an access in flight ends as section Register port describes, and you lower ``reg_req``
+       before the next
    * - core registers
      - return to reset values
      - kept; a write in flight is performed once or not at all
@@ -536,8 +540,9 @@ accepts a transfer while the logic behind it is in reset. ``seg_ready``, ``seg_s
 
 After ``reg_rst_n`` rises, an access in the first ``reg_clk`` cycle is served normally, and so is a request
 that was raised while the register domain was in reset. A request held high through the whole reset is not
-served. After ``rst_n`` rises, a core access in the first ``reg_clk`` cycle waits for STATUS[0] to fall and is
-served normally, and a body or header segment can start as soon as its flag is high.
+served. At power-on, a request that is already high at the first ``reg_clk`` edge is served once after the
+reset or not at all. After ``rst_n`` rises, a core access in the first ``reg_clk`` cycle waits for STATUS[0] to
+fall and is served normally, and a body or header segment can start as soon as its flag is high.
 
 Requests that meet
 ==================

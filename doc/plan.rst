@@ -179,7 +179,9 @@ Table builder cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A maximal header (6 tables of 258 symbols and 1,311 selectors) must be turned into tables in at most 6,000
-cycles from its first accepted beat to START.
+cycles from its first accepted beat to START. The bound covers headers in which no step of a code length is
+undone by a later step of the same symbol. A legal header can carry any number of +1 and -1 step pairs inside a
+code length, and each further 15 steps cost a cycle, so a header with such pairs has no time bound.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +207,10 @@ cycles from its first accepted beat to START.
      - **about 4,570**
 
 A length that moves by 15 or more from the one before costs one more cycle. Only codes of length 5 or less can be
-that far from a neighbour, and the over-full check allows at most 32 of them in a table, so the worst legal
-header adds about 64 cycles a table and needs about 4,950 cycles. The ring never limits the rate, because a
-read has priority on the port. The window holds 30 bits or more after nearly every field, and a field that
-leaves it short waits one cycle for the next word.
+that far from a neighbour, and the over-full check allows at most 32 of them in a table, so the worst header
+that the bound covers adds about 64 cycles a table and needs about 4,950 cycles. The ring never limits the rate,
+because a read has priority on the port. The window holds 30 bits or more after nearly every field, and a field
+that leaves it short waits one cycle for the next word.
 
 The remaining 1,050 cycles (17.5%) are the margin for ``tbl_`` credits. The bound holds while the engine returns
 credits within a few cycles, which it does because its table writes wait only behind decode reads of the
@@ -263,6 +265,39 @@ leaves from a flop.
      - *t* + 7
      - run expansion and packing
      - up to 8 bytes a cycle; the earliest ``out_`` beat leaves at *t* + 8
+
+The engine's port fields are given below. The parameter ``MTF_SHADOWS`` exists only on ``bsd_engine``, so a
+testbench with ``MTF_SHADOWS`` = 2 drives and checks these ports directly. ``tbl_addr`` is the word within the
+slot's region of the target.
+
+.. list-table:: Engine port fields
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Port, target
+     - ``tbl_addr``
+     - Data
+   * - ``bs_data``
+     -
+     - byte *k* at bits [8\ *k* + 7 : 8\ *k*], the first stream byte in byte 0
+   * - ``tbl_``, SYMORDER
+     - 19\ *t* + *w* for word *w* of table *t*
+     - symbols of 9 bits each, from bit 0
+   * - ``tbl_``, LIMITS
+     - pair / 2, with pair 20\ *t* + *L* - 1
+     - one pair ``{idx0[29:21], limit[20:0]}`` in each 32-bit half of bits [63:0], the even pair low
+   * - ``tbl_``, SELECTORS
+     - *i* / 21 for selector *i*
+     - selectors of 3 bits each, from bit 0
+   * - ``tbl_``, LIST
+     - half-word *a*, 0 to 15
+     - entries 16\ *a* to 16\ *a* + 15, entry 16\ *a* + *j* at bits [8\ *j* + 7 : 8\ *j*]
+   * - ``tbl_``, START
+     - ignored
+     - ``nSelectors`` at [10:0], ``nInUse`` at [19:11], the drop bit at [20]
+   * - ``out_data``
+     -
+     - byte *k* at bits [8\ *k* + 7 : 8\ *k*], with ``out_bytes`` valid bytes from byte 0
 
 Bit window
 ----------
@@ -504,8 +539,9 @@ pulses and chunk ends from the combiner, drives the ``ctl_abort`` pulses and rea
 
 The flag that arms a new access on a rising ``reg_req`` has no reset. A request held high across a register
 reset is therefore not served a second time, while one raised during the reset is served once the reset ends.
-The four-cycle grace in CORE_WAIT lets an access that starts right after ``rst_n`` rises wait for the core's
-flag to cross instead of failing.
+At power-on the flag and the sampled request hold no known value, so a request that is already high at the
+first ``reg_clk`` edge is served once after the reset or not at all. The wait in CORE_WAIT lets an access that
+starts right after ``rst_n`` rises wait for the core's flag to cross instead of failing.
 
 On the core side the request passes a two-flop synchronizer that is reset with the core, and an access is
 served once per rising request while the register side is not seen in reset. The read data is held in a
@@ -739,8 +775,8 @@ Ports during reset
 
 No port accepts a transfer while the logic behind it is in reset. During a core reset ``seg_ready``,
 ``seg_space``, ``seg_hdr_space`` and ``wr_valid`` are 0. During a register reset ``reg_ack`` is 0. An access to
-a core-domain register while the core is in reset completes with the error response after a grace of four
-``reg_clk`` cycles.
+a core-domain register that starts while the core is in reset gets the error response if the core is still seen
+in reset when its wait in CORE_WAIT ends.
 
 Errors
 ======
@@ -780,7 +816,7 @@ error is found.
      - OVERSIZE
      - engine E5b
      - a RUNA or RUNB whose run total takes the chunk past 65,536 bytes (the run is cut at the limit), or a
-       literal when the pending run has already filled the chunk
+       literal when the chunk already holds 65,536 bytes
    * - 7
      - BAD_HEADER
      - ``u_tables``
