@@ -15,7 +15,7 @@ include flow/flow.mk
 include flow/checks.mk
 include scripts/scan/scan.mk
 
-.PHONY: all picture test test-model tables-check cases check-cases bench-engine bench-cluster bench-build \
+.PHONY: all picture test test-model tables-check engine-check cases check-cases bench-engine bench-cluster bench-build \
   bench-bytes-fault early-engine early-cluster fourstate capture-check capture-check-fault ci signoff views clean
 
 all: place-engine
@@ -66,6 +66,10 @@ early-engine: $(BUILD)/engine/place.odb
 early-cluster: $(BUILD)/cluster/1_synth.v
 	$(SIGNOFF) run signoff/bsd_cluster.toml -j $(SIGNOFF_CORES) --early $(BUILD)/cluster/1_synth.v --out $(OUT)/early_cluster
 
+# Engine unit check, both shadow counts and the committed cases on the ports alone
+engine-check:
+	bash tests/engine/run_engine_check.sh
+
 # Table builder unit check, which also measures the maximal header
 tables-check:
 	bash tests/tables/run_tables_check.sh
@@ -85,7 +89,7 @@ capture-check-fault:
 	$(MAKE) -C tests/capture fault
 
 # Everything that CI runs
-test ci: test-model tables-check bench-engine bench-cluster flow-ci early-engine early-cluster fourstate capture-check \
+test ci: test-model tables-check engine-check bench-engine bench-cluster flow-ci early-engine early-cluster fourstate capture-check \
   scan-shift-engine
 
 # Every level to GDS, then the sign-off command on each and the project's own checks

@@ -3,7 +3,7 @@
 module bsd_engine_tb;
 
   localparam int MAX_LINES = 200000;
-  localparam int MAX_CHUNKS = 256;
+  localparam int MAX_CHUNKS = 512;
   localparam int WATCHDOG_CYCLES = 3000000;
 
   // hold modes of a chunk
@@ -11,6 +11,23 @@ module bsd_engine_tb;
   localparam int HOLD_LAST_WORD = 2;
   localparam int HOLD_SWITCH_IN = 3;
   localparam int HOLD_SWITCH_OUT = 4;
+  localparam int HOLD_PICK_IDLE = 5;
+  localparam int HOLD_PICK_STARVED = 6;
+  localparam int HOLD_PICK_END = 7;
+  localparam int ABORTED = 8;
+
+  // Release the held word of a pick chunk 50 cycles after the fourth word of the owner, by which
+  // time the owner has decoded that word and starved, or 3 cycles after the owner's end word,
+  // after its starved flag has cleared and before its EOB. Every held word also goes once the
+  // other slots have no chunk left.
+  localparam int STARVED_WORDS = 4;
+  localparam int STARVED_GAP = 50;
+  localparam int END_GAP = 3;
+
+  // paths of a slot pick
+  localparam int PATH_STARVED = 0;
+  localparam int PATH_END = 1;
+  localparam int PATH_IDLE = 2;
 
   // The symbols of each chunk are counted inside the engine, so a build on the ports alone
   // checks only their total.
@@ -103,6 +120,7 @@ module bsd_engine_tb;
   int min_shadow_restores;
   int min_switch_aborts;
   int switch_aborts = 0;
+  int min_pick_aborts;
   int chunk_count;
   int chunk_slot [MAX_CHUNKS];
   int table_count [MAX_CHUNKS];
@@ -133,6 +151,22 @@ module bsd_engine_tb;
   int tbl_credits;
   int table_owner = -1;
   int credit_due [$];
+
+  // chunk scoreboard and pick sweeps
+  bit chunk_open [4];
+  int final_chunk [4];
+  longint word_cycle [4];
+  int gate_words [4];
+  int gate_timer [4];
+  bit gate_open [4];
+  bit path_in_case [3];
+  int pick_aborts [3];
+  int picks [3];
+  int pick_offset_low [3];
+  int pick_offset_high [3];
+  int pick_decoded = 0;
+  int pick_aborted = 0;
+  longint symbols_slack = 0;
 
   int errors = 0;
   int chunks_done = 0;
@@ -169,6 +203,27 @@ module bsd_engine_tb;
     return hold[chunk] == HOLD_EARLY || hold[chunk] == HOLD_LAST_WORD || hold[chunk] == HOLD_SWITCH_OUT;
   endfunction
 
+  function automatic bit pick_hold(int chunk);
+    return hold[chunk] == HOLD_PICK_IDLE || hold[chunk] == HOLD_PICK_STARVED || hold[chunk] == HOLD_PICK_END;
+  endfunction
+
+  function automatic bit others_done(int slot);
+    for (int s = 0; s < 4; s++) begin
+      if (s != slot && phase[s] != DONE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string path_name(int path);
+    case (path)
+      PATH_STARVED: return "after a starved owner";
+      PATH_END: return "at the owner's chunk end";
+      default: return "with no owner";
+    endcase
+  endfunction
+
   // read the case file
   initial begin
     int line_index;
@@ -187,6 +242,9 @@ module bsd_engine_tb;
     end
     if (!$value$plusargs("min_switch_aborts=%d", min_switch_aborts)) begin
       min_switch_aborts = 0;
+    end
+    if (!$value$plusargs("min_pick_aborts=%d", min_pick_aborts)) begin
+      min_pick_aborts = 0;
     end
     $readmemh(case_file, lines);
     line_index = 0;
@@ -214,6 +272,12 @@ module bsd_engine_tb;
       slot_chunks[chunk_slot[chunk_count]][slot_chunk_count[chunk_slot[chunk_count]]] = chunk_count;
       slot_chunk_count[chunk_slot[chunk_count]]++;
       symbols_expected += expect_symbols[chunk_count];
+      case (hold[chunk_count])
+        HOLD_PICK_STARVED: path_in_case[PATH_STARVED] = 1'b1;
+        HOLD_PICK_END: path_in_case[PATH_END] = 1'b1;
+        HOLD_PICK_IDLE: path_in_case[PATH_IDLE] = 1'b1;
+        default: ;
+      endcase
       chunk_count++;
     end
     if (lines[line_index][127:96] != 32'h454E4421 || chunk_count == 0) begin
@@ -246,6 +310,16 @@ module bsd_engine_tb;
       words_sent[s] = 0;
       pace_wait[s] = 0;
       abort_timer[s] = -1;
+      chunk_open[s] = 1'b0;
+      final_chunk[s] = -1;
+      word_cycle[s] = -1;
+      gate_timer[s] = -1;
+    end
+    for (int path = 0; path < 3; path++) begin
+      pick_aborts[path] = 0;
+      picks[path] = 0;
+      pick_offset_low[path] = -1;
+      pick_offset_high[path] = -1;
     end
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
@@ -264,9 +338,17 @@ module bsd_engine_tb;
       end
     end
     repeat (50) @(posedge clk);
-    if (symbols_seen != symbols_expected) begin
-      $display("BENCH FAIL sts_symbol counted %0d symbols, expected %0d", symbols_seen, symbols_expected);
+    if (symbols_seen > symbols_expected || symbols_seen < symbols_expected - symbols_slack) begin
+      if (symbols_slack == 0) begin
+        $display("BENCH FAIL sts_symbol counted %0d symbols, expected %0d", symbols_seen, symbols_expected);
+      end else begin
+        $display("BENCH FAIL sts_symbol counted %0d symbols, expected %0d to %0d", symbols_seen,
+                 symbols_expected - symbols_slack, symbols_expected);
+      end
       errors++;
+    end
+    if (path_in_case[PATH_STARVED] || path_in_case[PATH_END] || path_in_case[PATH_IDLE]) begin
+      $display("bench: pick chunks ended %0d decoded and %0d aborted", pick_decoded, pick_aborted);
     end
     if (sts_busy != 4'd0) begin
       $display("BENCH FAIL sts_busy %b after the last chunk", sts_busy);
@@ -290,9 +372,21 @@ module bsd_engine_tb;
                min_shadow_restores);
       errors++;
     end
+    for (int path = 0; path < 3; path++) begin
+      if (path_in_case[path]) begin
+        $display("bench: %0d aborts placed in the pick cycle %s (%0d picks, abort offsets %0d to %0d)",
+                 pick_aborts[path], path_name(path), picks[path], pick_offset_low[path], pick_offset_high[path]);
+        if (pick_aborts[path] < min_pick_aborts) begin
+          $display("BENCH FAIL %0d aborts in the pick cycle %s, the case needs at least %0d", pick_aborts[path],
+                   path_name(path), min_pick_aborts);
+          errors++;
+        end
+      end
+    end
 `else
-    if (min_shadow_restores != 0 || min_switch_aborts != 0) begin
-      $display("BENCH FAIL +min_shadow_restores and +min_switch_aborts need the build without PORTS_ONLY");
+    if (min_shadow_restores != 0 || min_switch_aborts != 0 || min_pick_aborts != 0) begin
+      $display("BENCH FAIL +min_shadow_restores, +min_switch_aborts and +min_pick_aborts need the build %s",
+               "without PORTS_ONLY");
       errors++;
     end
 `endif
@@ -362,6 +456,9 @@ module bsd_engine_tb;
         body_sent[s] = 0;
         bytes_seen[s] = 0;
         abort_timer[s] = -1;
+        word_cycle[s] = -1;
+        gate_timer[s] = -1;
+        gate_open[s] = 1'b0;
       end
       if (phase[s] == SENDING || phase[s] == FINISHING) begin
         chunk = current_chunk(s);
@@ -429,6 +526,21 @@ module bsd_engine_tb;
         tbl_data = lines[table_line[chunk] + 2 * tables_sent[pick] + 1];
         tables_sent[pick]++;
         tbl_credits--;
+        if (tables_sent[pick] == table_count[chunk]) begin
+          chunk_open[pick] = 1'b1;
+          gate_words[pick] = 0;
+        end
+      end
+    end
+
+    // open the gates of held pick words
+    for (int s = 0; s < 4; s++) begin
+      if (gate_timer[s] > 0) begin
+        gate_timer[s]--;
+      end
+      if (gate_timer[s] == 0 || (chunk_open[s] && others_done(s))) begin
+        gate_open[s] = 1'b1;
+        gate_timer[s] = -1;
       end
     end
 
@@ -445,7 +557,8 @@ module bsd_engine_tb;
       if (pick < 0 && (phase[s] == SENDING || phase[s] == FINISHING) && bs_credits[s] > 0 && pace_wait[s] == 0) begin
         chunk = current_chunk(s);
         if (body_sent[s] < body_bytes[chunk]
-            && !(timed_hold(chunk) && body_sent[s] >= hold_point(chunk) && abort_timer[s] != 0)) begin
+            && !(timed_hold(chunk) && body_sent[s] >= hold_point(chunk) && abort_timer[s] != 0)
+            && !(pick_hold(chunk) && !gate_open[s])) begin
           pick = s;
         end
       end
@@ -468,7 +581,33 @@ module bsd_engine_tb;
       body_sent[pick] += count;
       bs_credits[pick]--;
       words_sent[pick]++;
-      if (!burst) begin
+
+      // start the abort countdown of a pick word
+      if (pick_hold(chunk)) begin
+        word_cycle[pick] = cycle;
+        abort_timer[pick] = pace[chunk];
+        if (pace[chunk] == 0) begin
+          ctl_abort[pick] = 1'b1;
+        end
+      end
+
+      // count this word towards the gates of other slots
+      for (int s = 0; s < 4; s++) begin
+        if (s != pick && phase[s] == SENDING && chunk_open[s] && gate_timer[s] < 0 && !gate_open[s]) begin
+          if (hold[current_chunk(s)] == HOLD_PICK_STARVED) begin
+            gate_words[s]++;
+            if (gate_words[s] == STARVED_WORDS) begin
+              gate_timer[s] = STARVED_GAP;
+            end
+          end
+          if (hold[current_chunk(s)] == HOLD_PICK_END && bs_end) begin
+            gate_timer[s] = END_GAP;
+          end
+        end
+      end
+      if (pick_hold(chunk)) begin
+        pace_wait[pick] = 0;
+      end else if (!burst) begin
         pace_wait[pick] = pace[chunk];
       end else if (words_sent[pick] % 4 == 0) begin
         pace_wait[pick] = pace[chunk] / 2 + int'($urandom_range(0, pace[chunk]));
@@ -481,12 +620,26 @@ module bsd_engine_tb;
   task automatic check_beat();
     int s;
     int chunk;
+    bit own_outcome;
+    bit aborted;
     s = int'(out_slot);
-    if (phase[s] != SENDING) begin
-      $display("BENCH FAIL beat for slot %0d, which has no chunk", s);
+    credit_due.push_back(int'(cycle) + 1 + int'($urandom_range(0, 5)));
+
+    // Every beat must belong to a chunk whose START has gone and whose final beat has not.
+    if (!chunk_open[s]) begin
+      if (final_chunk[s] < 0) begin
+        $display("BENCH FAIL slot %0d: beat at cycle %0d before the first START", s, cycle);
+      end else if (out_last) begin
+        $display("BENCH FAIL slot %0d: second final beat at cycle %0d for chunk %0d (%0d bytes, cause %0d, error %0d)",
+                 s, cycle, final_chunk[s], out_bytes, out_cause, out_error);
+      end else begin
+        $display("BENCH FAIL slot %0d: beat at cycle %0d after the final beat of chunk %0d, before the next START",
+                 s, cycle, final_chunk[s]);
+      end
       errors++;
       return;
     end
+
     chunk = current_chunk(s);
     for (int k = 0; k < int'(out_bytes); k++) begin
       if (bytes_seen[s] + k >= expect_bytes[chunk]) begin
@@ -504,11 +657,16 @@ module bsd_engine_tb;
       end
     end
     bytes_seen[s] += int'(out_bytes);
-    credit_due.push_back(int'(cycle) + 1 + int'($urandom_range(0, 5)));
     if (out_last) begin
-      if (bytes_seen[s] != expect_bytes[chunk] || int'(out_cause) != expect_cause[chunk]
-          || out_error != (expect_cause[chunk] != 0)
-          || (SYMBOLS_PER_CHUNK && symbols_seen_slot[s] != expect_symbols[chunk])) begin
+      own_outcome = bytes_seen[s] == expect_bytes[chunk] && int'(out_cause) == expect_cause[chunk]
+                    && out_error == (expect_cause[chunk] != 0)
+                    && (!SYMBOLS_PER_CHUNK || symbols_seen_slot[s] == expect_symbols[chunk]);
+
+      // A pick chunk may also end aborted, with a prefix of its bytes.
+      aborted = !own_outcome && pick_hold(chunk) && int'(out_cause) == ABORTED && out_error
+                && bytes_seen[s] <= expect_bytes[chunk]
+                && (!SYMBOLS_PER_CHUNK || symbols_seen_slot[s] <= expect_symbols[chunk]);
+      if (!own_outcome && !aborted) begin
         $display("BENCH FAIL slot %0d chunk %0d: %0d bytes, cause %0d, error %0d, %0d symbols; expected %0d, %0d, %0d",
                  s, chunk, bytes_seen[s], out_cause, out_error, symbols_seen_slot[s], expect_bytes[chunk],
                  expect_cause[chunk], expect_symbols[chunk]);
@@ -517,8 +675,22 @@ module bsd_engine_tb;
         $display("bench: chunk %0d slot %0d, %0d bytes, cause %0d, cycle %0d", chunk, s, bytes_seen[s], out_cause,
                  cycle);
       end
+
+      // take the symbols of an aborted pick chunk off the total
+      if (aborted) begin
+        pick_aborted++;
+        if (SYMBOLS_PER_CHUNK) begin
+          symbols_expected -= expect_symbols[chunk] - symbols_seen_slot[s];
+        end else begin
+          symbols_slack += expect_symbols[chunk];
+        end
+      end else if (pick_hold(chunk)) begin
+        pick_decoded++;
+      end
       symbols_seen_slot[s] = 0;
       chunks_done++;
+      chunk_open[s] = 1'b0;
+      final_chunk[s] = chunk;
       phase[s] = FINISHING;
     end
   endtask
@@ -579,6 +751,49 @@ module bsd_engine_tb;
           late_shadow_restores <= late_shadow_restores + 1;
         end
       end
+    end
+  end
+
+  // Count the aborts that reach the slot control in the cycle of a pick of their slot. The
+  // candidate is found here without the ABORT input, as the slot control found it before ABORT
+  // kept a slot from being picked.
+  logic owner_valid_before = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic [3:0] open;
+      int candidate;
+      int path;
+      int offset;
+      candidate = -1;
+      for (int s = 0; s < 4; s++) begin
+        open[s] = dut.u_slots.busy[s] && !dut.u_slots.ended[s] && !dut.u_slots.term_pending[s]
+                  && !dut.u_slots.abort_pending[s] && !dut.u_slots.owned[s]
+                  && (dut.u_slots.end_valid[s] || dut.u_slots.buffered_bits[s] >= 12'd160);
+      end
+      for (int step = 1; step <= 4; step++) begin
+        if (candidate < 0 && open[2'(dut.u_slots.last_owner + 2'(step))]) begin
+          candidate = int'(2'(dut.u_slots.last_owner + 2'(step)));
+        end
+      end
+      if (candidate >= 0 && !dut.u_slots.sw_start
+          && (!dut.u_slots.owner_valid || (dut.u_slots.running && dut.u_slots.starved))
+          && pick_hold(current_chunk(candidate)) && word_cycle[candidate] >= 0) begin
+        path = dut.u_slots.owner_valid ? PATH_STARVED : (owner_valid_before ? PATH_END : PATH_IDLE);
+        offset = int'(cycle - 1 - word_cycle[candidate]);
+        picks[path]++;
+        if (pick_offset_low[path] < 0 || offset < pick_offset_low[path]) begin
+          pick_offset_low[path] = offset;
+        end
+        if (offset > pick_offset_high[path]) begin
+          pick_offset_high[path] = offset;
+        end
+        if (dut.u_slots.ctl_abort[candidate]) begin
+          pick_aborts[path]++;
+          $display("bench: abort of slot %0d in its pick cycle %s, offset %0d, cycle %0d", candidate,
+                   path_name(path), offset, cycle);
+        end
+      end
+      owner_valid_before <= dut.u_slots.owner_valid;
     end
   end
 

@@ -19,14 +19,24 @@ CHUNK_TAG = 0x43484E4B
 END_TAG = 0x454E4421
 
 # hold modes of the bench: 0 send the whole body, 1 abort after 16 bytes, 2 abort before the last word,
-# 3 abort as the engine switches to the slot, 4 abort as the engine leaves the slot starved before the last word
+# 3 abort as the engine switches to the slot, 4 abort as the engine leaves the slot starved before the last word.
+# Modes 5 to 7 hold a one-word body until a pick of the slot is due and abort the number of cycles in the pace
+# field after that word: 5 once no other slot has a chunk left, 6 once the owner has starved, 7 as the owner's
+# chunk ends.
 HOLD_NONE = 0
 HOLD_EARLY = 1
 HOLD_LAST_WORD = 2
 HOLD_SWITCH_IN = 3
 HOLD_SWITCH_OUT = 4
+HOLD_PICK_IDLE = 5
+HOLD_PICK_STARVED = 6
+HOLD_PICK_END = 7
 ABORTED = 8
 NO_SELECTOR = 3
+
+# abort offsets of the pick cases, 0 to PICK_SWEEP - 1 cycles after the held word
+PICK_SWEEP = 16
+PICK_SWEEPS = 5
 
 
 class Chunk:
@@ -44,6 +54,8 @@ class Chunk:
             result = decode_chunk(header, body[:kept])
             self.expect, self.cause, self.symbols = result.output, ABORTED, result.symbols
         else:
+            # A pick-mode chunk keeps its own outcome here, and the bench also takes an abort that
+            # writes a prefix of these bytes.
             result = decode_chunk(header, body)
             self.expect, self.cause, self.symbols = result.output, result.cause, result.symbols
 
@@ -101,6 +113,20 @@ def ends_on_run_then_literal(rng):
         if len(codes) >= 2 and codes[-2] <= 1 and 2 <= codes[-1] < encoding.nsym - 1:
             header, _ = write_header(encoding)
             return header, body
+
+
+def one_byte_end_word(rng):
+    """A chunk of 60 to 120 body bytes whose end word holds one byte."""
+    while True:
+        header, body = make_chunk(source_block(rng, rng.randint(150, 300)))
+        if len(body) % 8 == 1 and 60 <= len(body) <= 120:
+            return header, body
+
+
+def pick_chunk(rng, offset, hold):
+    header, body = make_chunk(source_block(rng, rng.randint(1, 6)))
+    assert len(body) <= 8
+    return Chunk(0, header, body, pace=offset, hold=hold)
 
 
 def directed_cases():
@@ -192,6 +218,24 @@ def directed_cases():
             header, body = make_chunk(source_block(rng, rng.randint(6000, 9000)))
             chunks.append(Chunk(slot, header, body, pace=rng.choice((20, 30, 40))))
     cases["leaving"] = chunks
+
+    # Slot 0 has short chunks whose one body word waits for a pick and whose abort offset steps
+    # through a sweep. First slot 2 owns the engine with a long chunk fed slowly, then it sends
+    # chunks whose last word holds one byte, so its EOB follows the end word at once. The last
+    # sweeps run with no other slot busy.
+    chunks = []
+    header, body = make_chunk(source_block(rng, 12000))
+    assert len(body) // 8 > 4 * PICK_SWEEP * PICK_SWEEPS
+    chunks.append(Chunk(2, header, body, pace=100))
+    for offset in list(range(PICK_SWEEP)) * PICK_SWEEPS:
+        chunks.append(pick_chunk(rng, offset, HOLD_PICK_STARVED))
+    for offset in list(range(PICK_SWEEP)) * PICK_SWEEPS:
+        header, body = one_byte_end_word(rng)
+        chunks.append(Chunk(2, header, body, pace=40))
+        chunks.append(pick_chunk(rng, offset, HOLD_PICK_END))
+    for offset in list(range(PICK_SWEEP)) * PICK_SWEEPS:
+        chunks.append(pick_chunk(rng, offset, HOLD_PICK_IDLE))
+    cases["picks"] = chunks
     return cases
 
 

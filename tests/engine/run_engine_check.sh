@@ -31,7 +31,7 @@ for shadows in 1 2; do
     exit 1
   fi
   for entry in basic body_ends bad_headers big_header switches runs workload starve abort endings \
-               "leaving +min_switch_aborts=4" \
+               "leaving +min_switch_aborts=4" "picks +min_pick_aborts=4" \
                "bursts +burst +seed=1" "bursts +burst +seed=2" \
                "returns +burst +chase +min_shadow_restores=20 +seed=1" \
                "returns +burst +chase +min_shadow_restores=20 +seed=2"; do
