@@ -1075,6 +1075,35 @@ module bsd_cluster_tb;
     end
   end
 
+  // Sensor conversions against SNS_CTRL
+  // The sensor's pins are not ports of the cluster. The sensor model publishes its CLK phases and the EN and TRIM
+  // it sampled at each CLK rise in thermal_sensor_pkg.
+  bit conversion_check_on = 1'b0;
+  logic [7:0] conversion_ctrl = 8'h81;
+  int foreign_conversions = 0;
+  logic [4:0] first_foreign = '0;
+
+  always @(thermal_sensor_pkg::clock_rises) begin
+    if (conversion_check_on && thermal_sensor_pkg::en_at_rise
+        && (!conversion_ctrl[0] || thermal_sensor_pkg::trim_at_rise != conversion_ctrl[7:4])) begin
+      if (foreign_conversions == 0) begin
+        first_foreign = {thermal_sensor_pkg::en_at_rise, thermal_sensor_pkg::trim_at_rise};
+      end
+      foreign_conversions++;
+    end
+  end
+
+  // Sensor code for each TRIM value
+  function automatic logic [11:0] trim_code(logic [3:0] trim);
+    return 12'h280 + 12'(trim) * 12'h050;
+  endfunction
+
+  // Set the model's code to follow TRIM, 0x50 per step around 0x500 at TRIM 8
+  task automatic set_trim_codes(input bit on);
+    thermal_sensor_pkg::temperature_code = on ? trim_code(4'h8) : 12'h400;
+    thermal_sensor_pkg::trim_step = on ? 32'h50 : 0;
+  endtask
+
   // Resets
   task automatic hold_core_reset(input int length);
     for (int count = 1; count <= length; count++) begin
@@ -1798,6 +1827,300 @@ module bsd_cluster_tb;
     reg_expect(ADDR_OT_STATUS, 32'd0, "OT_STATUS with the code under the reset threshold");
   endtask
 
+  // Watch TEMP after a core reset
+  int temp_reads = 0;
+  int temp_captured_reads = 0;
+  int temp_first_capture = 0;
+  int temp_wrong_reads = 0;
+  int temp_lost_reads = 0;
+  int temp_alarm_errors = 0;
+  logic [31:0] temp_first_wrong = '0;
+
+  task automatic watch_temp(input bit enabled, input logic [11:0] code, input logic [11:0] threshold);
+    longint unsigned window_end;
+    longint unsigned alarm_from;
+    bit alarm_armed;
+    bit window_open;
+    temp_reads = 0;
+    temp_captured_reads = 0;
+    temp_first_capture = 0;
+    temp_wrong_reads = 0;
+    temp_lost_reads = 0;
+    temp_alarm_errors = 0;
+    temp_first_wrong = '0;
+    window_end = reg_cycle + 200;
+    alarm_from = 0;
+    alarm_armed = !(enabled && code > threshold);
+    window_open = 1'b1;
+    fork
+      begin
+        logic [31:0] rdata;
+        while (reg_cycle < window_end) begin
+          reg_read(ADDR_TEMP, rdata);
+          temp_reads++;
+          if (rdata[16]) begin
+            if (!enabled || rdata[11:0] != code || rdata[31:17] != '0 || rdata[15:12] != '0) begin
+              if (temp_wrong_reads == 0) begin
+                temp_first_wrong = rdata;
+              end
+              temp_wrong_reads++;
+            end
+            if (temp_captured_reads == 0) begin
+              temp_first_capture = temp_reads;
+              if (!alarm_armed) begin
+                alarm_from = reg_cycle + 8;
+                alarm_armed = 1'b1;
+              end
+            end
+            temp_captured_reads++;
+          end else if (temp_captured_reads != 0) begin
+            temp_lost_reads++;
+          end
+        end
+        window_open = 1'b0;
+      end
+      begin
+        // An alarm that must rise gets 2 sns_clk and 3 reg_clk cycles past the read that first showed the
+        // code. One that must stay low is checked from the release of rst_n on.
+        while (window_open) begin
+          @(negedge reg_clk);
+          if (alarm_armed && reg_cycle >= alarm_from && ot_alarm != (enabled && code > threshold)) begin
+            temp_alarm_errors++;
+          end
+        end
+      end
+    join
+  endtask
+
+  // Wait for a low phase of the sensor CLK
+  // The core reset that follows falls 10 to 12 clk cycles after a rising edge of CLK. It reaches the divider
+  // five clk cycles later, through the reset synchronizer and the reset pipeline, before CLK rises again at
+  // cycle 18. The sensor settings are then checked apart from the divider's handling of a high phase.
+  task automatic wait_clock_low();
+    int start;
+    start = thermal_sensor_pkg::clock_rises;
+    wait (thermal_sensor_pkg::clock_rises != start);
+    repeat ($urandom_range(10, 12)) @(posedge clk);
+    if (thermal_sensor_pkg::clock_high) begin
+      fail("sensor CLK high where a low phase was expected");
+    end
+  endtask
+
+  // Sensor settings and codes across core resets
+  task automatic test_sensor_resets();
+    logic [3:0] trims [8] = '{4'h3, 4'h0, 4'hC, 4'h5, 4'hF, 4'h1, 4'h9, 4'h6};
+    int length;
+    int foreign_resets;
+    int captured_resets;
+    int wrong_resets;
+    int trim8_resets;
+    int silent_resets;
+    int lost_resets;
+    int alarm_resets;
+
+    // Leave the alarm to this part's own checks
+    alarm_check_on = 1'b0;
+    thermal_sensor_pkg::temperature_code = 12'h400;
+    wait_temp(12'h400);
+
+    // Reset the core with the sensor disabled
+    reg_write(ADDR_SNS_CTRL, 32'h0000_0080);
+    wait_reg(50);
+    conversion_ctrl = 8'h80;
+    conversion_check_on = 1'b1;
+    captured_resets = 0;
+    foreign_resets = 0;
+    for (int index = 0; index < 8; index++) begin
+      wait_clock_low();
+      foreign_conversions = 0;
+      first_foreign = '0;
+      length = $urandom_range(64, 104);
+      core_reset(length);
+      watch_temp(1'b0, 12'h000, 12'hFFF);
+      $display("t=%0t EN 0, core reset %0d: %0d TEMP reads, %0d with TEMP[16] set (first %h), ot_alarm wrong in %0d cycles, %0d conversions with EN 1",
+               $time, index, temp_reads, temp_captured_reads, temp_first_wrong, temp_alarm_errors, foreign_conversions);
+      if (temp_captured_reads != 0 || temp_alarm_errors != 0) begin
+        captured_resets++;
+      end
+      if (foreign_conversions != 0) begin
+        foreign_resets++;
+      end
+    end
+    if (captured_resets != 0) begin
+      fail($sformatf("TEMP[16] or ot_alarm rose after %0d of 8 core resets with SNS_CTRL.EN 0: codes converted with EN low were captured",
+                     captured_resets));
+    end
+    if (foreign_resets != 0) begin
+      fail($sformatf("the sensor converted with EN 1 after %0d of 8 core resets with SNS_CTRL.EN 0", foreign_resets));
+    end
+
+    // Reset the core with other TRIM values and thresholds
+    set_trim_codes(1'b1);
+    foreign_resets = 0;
+    wrong_resets = 0;
+    trim8_resets = 0;
+    silent_resets = 0;
+    lost_resets = 0;
+    alarm_resets = 0;
+    for (int index = 0; index < 8; index++) begin
+      logic [11:0] code;
+      logic [11:0] threshold;
+      code = trim_code(trims[index]);
+      threshold = (index % 2 == 0) ? code - 12'd1 : code;
+      reg_write(ADDR_OT_THRESH, {20'd0, threshold});
+      reg_write(ADDR_SNS_CTRL, {24'd0, trims[index], 4'h1});
+      conversion_ctrl = {trims[index], 4'h1};
+      wait_temp(code);
+      wait_reg(20);
+      if (ot_alarm != (code > threshold)) begin
+        fail($sformatf("ot_alarm %0d before core reset %0d with code %h and threshold %h", ot_alarm, index, code,
+                       threshold));
+      end
+
+      wait_clock_low();
+      foreign_conversions = 0;
+      first_foreign = '0;
+      length = $urandom_range(64, 104);
+      core_reset(length);
+      watch_temp(1'b1, code, threshold);
+      $display("t=%0t TRIM %0d, OT_THRESH %h, core reset %0d: %0d TEMP reads, first code at read %0d, %0d wrong (first %h), %0d invalid after a code, ot_alarm wrong in %0d cycles, %0d conversions with other settings%s",
+               $time, trims[index], threshold, index, temp_reads, temp_first_capture, temp_wrong_reads,
+               temp_first_wrong, temp_lost_reads, temp_alarm_errors, foreign_conversions,
+               (foreign_conversions != 0) ? $sformatf(" (first EN %0d TRIM %0d)", first_foreign[4], first_foreign[3:0])
+                                          : "");
+      if (foreign_conversions != 0) begin
+        foreign_resets++;
+      end
+      if (temp_wrong_reads != 0) begin
+        wrong_resets++;
+        if (temp_first_wrong[11:0] == trim_code(4'h8)) begin
+          trim8_resets++;
+        end
+      end
+      if (temp_captured_reads == 0) begin
+        silent_resets++;
+      end
+      if (temp_lost_reads != 0) begin
+        lost_resets++;
+      end
+      if (temp_alarm_errors != 0) begin
+        alarm_resets++;
+      end
+    end
+    conversion_check_on = 1'b0;
+    set_trim_codes(1'b0);
+
+    if (wrong_resets != 0) begin
+      fail($sformatf("TEMP showed a code other than the one for SNS_CTRL's TRIM after %0d of 8 core resets, %0d of them first the code for TRIM 8",
+                     wrong_resets, trim8_resets));
+    end
+    if (silent_resets != 0) begin
+      fail($sformatf("TEMP showed no code within 200 reg_clk cycles of %0d of 8 core resets", silent_resets));
+    end
+    if (lost_resets != 0) begin
+      fail($sformatf("TEMP[16] fell again after the first code of %0d of 8 core resets", lost_resets));
+    end
+    if (alarm_resets != 0) begin
+      fail($sformatf("ot_alarm did not follow the code for SNS_CTRL's TRIM and OT_THRESH after %0d of 8 core resets",
+                     alarm_resets));
+    end
+    if (foreign_resets != 0) begin
+      fail($sformatf("the sensor converted with other settings than SNS_CTRL's after %0d of 8 core resets",
+                     foreign_resets));
+    end
+  endtask
+
+  // Core resets at every clk offset within the sensor clock period
+  localparam int SENSOR_CLOCK_ROUNDS = 4;
+
+  task automatic wait_sensor_rises(input int count, input string when, output bit running);
+    int start;
+    int waited;
+    start = thermal_sensor_pkg::clock_rises;
+    waited = 0;
+    running = 1'b1;
+    while (thermal_sensor_pkg::clock_rises < start + count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20 * count + 20) begin
+        fail($sformatf("sensor CLK rose %0d of %0d times in %0d clk cycles %s", thermal_sensor_pkg::clock_rises - start,
+                       count, waited,
+                       when));
+        running = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_sensor_clock();
+    realtime positions [2];
+    bit running;
+    bit high;
+    int length;
+    int placed;
+    int high_resets;
+    int high_needed;
+
+    positions[0] = 0.1;
+    positions[1] = 0.1 + period_ns / 2.0;
+    placed = 0;
+    high_resets = 0;
+    high_needed = SENSOR_CLOCK_ROUNDS * 2 * 8;
+
+    // Check every conversion against a TRIM other than the reset value
+    set_trim_codes(1'b1);
+    reg_write(ADDR_SNS_CTRL, 32'h0000_0031);
+    wait_temp(trim_code(4'h3));
+    conversion_ctrl = 8'h31;
+    foreign_conversions = 0;
+    first_foreign = '0;
+    conversion_check_on = 1'b1;
+    wait_sensor_rises(2, "after power-on", running);
+
+    // Drop rst_n k clk cycles after a rising edge of CLK, at two points in the clk cycle
+    for (int round = 0; round < SENSOR_CLOCK_ROUNDS && running; round++) begin
+      for (int position = 0; position < 2 && running; position++) begin
+        for (int offset = 0; offset < 18 && running; offset++) begin
+          @(thermal_sensor_pkg::clock_rises);
+          repeat (offset) @(posedge clk);
+          #(positions[position]);
+          high = thermal_sensor_pkg::clock_high;
+          length = $urandom_range(64, 104);
+          rst_n = 1'b0;
+          core_reset_active = 1'b1;
+          $display("t=%0t rst_n low for %0d cycles, %0d clk cycles and %0.3f ns after a rising edge of the sensor CLK (%s)",
+                   $time, length, offset, positions[position], high ? "high" : "low");
+          repeat (length) @(posedge clk);
+          #(positions[position]);
+          rst_n = 1'b1;
+          restart_streams();
+          core_reset_active = 1'b0;
+          flags_check_armed = 1'b1;
+          flags_wait = 0;
+          placed++;
+          if (high) begin
+            high_resets++;
+          end
+          wait_sensor_rises(2, "after rst_n rose", running);
+        end
+      end
+    end
+
+    conversion_check_on = 1'b0;
+    set_trim_codes(1'b0);
+    $display("t=%0t sensor clock: %0d core resets, %0d of them with CLK high, %0d CLK phases, shortest high %0.3f ns, shortest low %0.3f ns, %0d conversions with other settings",
+             $time, placed, high_resets, thermal_sensor_pkg::clock_phases, thermal_sensor_pkg::shortest_high_ns,
+             thermal_sensor_pkg::shortest_low_ns, foreign_conversions);
+    if (foreign_conversions != 0) begin
+      fail($sformatf("the sensor converted %0d times with other settings than SNS_CTRL's across the core resets, first with EN %0d TRIM %0d",
+                     foreign_conversions, first_foreign[4], first_foreign[3:0]));
+    end
+    if (high_resets < high_needed) begin
+      fail($sformatf("only %0d core resets fell in a high phase of the sensor CLK, %0d needed", high_resets,
+                     high_needed));
+    end
+  endtask
+
   // Main sequence
   initial begin
     int reset_length;
@@ -1812,13 +2135,14 @@ module bsd_cluster_tb;
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($urandom(seed));
     thermal_sensor_pkg::temperature_code = 12'h400;
+    thermal_sensor_pkg::pulse_width_check = 1'b1;
     $display("bsd_cluster_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
       "regs", "resets": case_name = "basic";
       default: ;
     endcase
-    if (test_name != "sensor") begin
+    if (test_name != "sensor" && test_name != "sensor_resets" && test_name != "sensor_clock") begin
       load_case(case_name);
     end
 
@@ -1836,11 +2160,30 @@ module bsd_cluster_tb;
       "returns": test_returns();
       "regs": test_regs();
       "resets": test_resets();
-      "sensor": test_sensor();
+      "sensor": begin
+        test_sensor();
+        test_sensor_resets();
+        test_sensor_clock();
+      end
+      "sensor_resets": test_sensor_resets();
+      "sensor_clock": test_sensor_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_clk(50);
+
+    // Report the sensor CLK phases of the run
+    if (thermal_sensor_pkg::clock_phases == 0) begin
+      fail("the sensor model timed no phase of CLK");
+    end else begin
+      $display("sensor CLK: %0d phases, shortest high %0.3f ns, shortest low %0.3f ns", thermal_sensor_pkg::clock_phases,
+               thermal_sensor_pkg::shortest_high_ns, thermal_sensor_pkg::shortest_low_ns);
+    end
+    if (thermal_sensor_pkg::clock_short_phases != 0) begin
+      fail($sformatf("%0d of %0d sensor CLK phases were under the minimum pulse width",
+                     thermal_sensor_pkg::clock_short_phases, thermal_sensor_pkg::clock_phases));
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
