@@ -55,9 +55,6 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [dict size $moved] new or resized cells"
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Route every signal net again on the global routes
 # The detailed router, run incrementally on the routed engine, stopped on a pin without access point (DRT-1231)
@@ -74,8 +71,15 @@ foreach net [$block getNets] {
   }
 }
 puts "flow: $rerouted nets to reroute"
-global_route -end_incremental -guide_file $build_dir/route.guide \
+# Keep the cells locked until the incremental routing ends, and let it end with overflow
+# Unlocked before it ended, every cell counted as changed (the engine's log shows all 48,867 cells legalized
+# there) and the router stopped on congestion (GRT-0232) with the engine's 480 hold buffers. Overflow left here
+# goes to the detailed router, whose violations fail the run.
+global_route -end_incremental -allow_congestion -guide_file $build_dir/route.guide \
   -congestion_report_file $reports/route_congestion_eco.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Route, unless the repair changed nothing
 if {$rerouted > 0} {
