@@ -72,9 +72,9 @@ foreach net [$block getNets] {
 }
 puts "flow: $rerouted nets to reroute"
 # Keep the cells locked until the incremental routing ends, and let it end with overflow
-# Unlocked before it ended, every cell counted as changed (the engine's log shows all 48,867 cells legalized
-# there) and the router stopped on congestion (GRT-0232) with the engine's 480 hold buffers. Overflow left here
-# goes to the detailed router, whose violations fail the run.
+# With the cells unlocked before this call, the engine's log showed all 48,867 cells legalized inside it, and the
+# router stopped on congestion (GRT-0232) with 480 hold buffers. Overflow left here goes to the detailed router,
+# whose violations fail the run.
 global_route -end_incremental -allow_congestion -guide_file $build_dir/route.guide \
   -congestion_report_file $reports/route_congestion_eco.rpt
 foreach inst $locked {
