@@ -82,7 +82,7 @@ STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $
   $(if $(filter cts,$(2)),$(PROJECT_ROOT)/flow/scripts/clock_report.tcl $(PROJECT_ROOT)/flow/scripts/scan_rules.tcl \
     $(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl $(if $(filter cluster,$(1)),$(PROJECT_ROOT)/flow/scripts/clock_dividers.tcl)) \
   $(if $(filter droute,$(2)),$(PROJECT_ROOT)/flow/$(1)/groute.tcl) \
-  $(if $(filter eco,$(2)),$(BUILD)/$(1)/droute.spef) \
+  $(if $(filter eco,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/groute.tcl) \
   $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
   $(if $(filter vt,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/scripts/parasitics.tcl) \
   $(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),$(PROJECT_ROOT)/flow/scripts/modes.tcl)

@@ -6,6 +6,7 @@ load_stage $::env(PREVIOUS_STAGE) corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+source flow/$level/groute.tcl
 source flow/$level/eco.tcl
 set reports $build_dir/reports
 file mkdir $reports
@@ -33,6 +34,12 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
+
+# Route incrementally on the layers and capacities of the global routing stage
+# The session otherwise starts the router on its default layers and capacities, not those that the guides were
+# made with. In such a session the engine's ECO stopped on congestion (GRT-0232).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Repair slew, then setup, then hold, with margins against the extracted wires
 global_route -start_incremental
@@ -71,11 +78,10 @@ foreach net [$block getNets] {
   }
 }
 puts "flow: $rerouted nets to reroute"
-# Keep the cells locked until the incremental routing ends, and let it end with overflow
-# With the cells unlocked before this call, the engine's log showed all 48,867 cells legalized inside it, and the
-# router stopped on congestion (GRT-0232) with 480 hold buffers. Overflow left here goes to the detailed router,
-# whose violations fail the run.
-global_route -end_incremental -allow_congestion -guide_file $build_dir/route.guide \
+# Keep the cells locked until the incremental routing ends
+# Overflow must not be left to the detailed router: on the engine it detoured about 20 nets of u_mtf to up to 5.8
+# times their capacitance, which read 901 ps of slew and -162 ps of setup at SS once extracted.
+global_route -end_incremental -guide_file $build_dir/route.guide \
   -congestion_report_file $reports/route_congestion_eco.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
