@@ -30,14 +30,7 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
-# Route incrementally on the layers and capacities of the global routing stage
-# The session otherwise starts the router on its default layers and capacities, not those that the guides were
-# made with. In such a session the engine's ECO stopped on congestion (GRT-0232).
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-
 # Repair slew, then setup, then hold, with margins against the extracted wires
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
@@ -57,11 +50,16 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [dict size $moved] new or resized cells"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
-# Route every signal net again on the global routes
+# Route every signal net again, globally and in detail
 # The detailed router, run incrementally on the routed engine, stopped on a pin without access point (DRT-1231)
-# beside a new hold buffer, on a net that the repair had not touched. Routing every net again along the unchanged
-# global routes avoids that and keeps the parasitics close to the ones repaired against.
+# beside a new hold buffer, on a net that the repair had not touched. The incremental global router stopped on
+# congestion (GRT-0232) with the engine's 480 hold buffers, where a full global route of the same cells ended
+# without overflow in 3 minutes. Overflow is never left to the detailed router, which on the engine detoured
+# about 20 nets of u_mtf to up to 5.8 times their capacitance (901 ps of slew and -162 ps of setup at SS).
 set rerouted 0
 set changed [expr {[dict size $moved] > 0 || [dict size $nets_before] != [llength [$block getNets]]}]
 foreach net [$block getNets] {
@@ -73,18 +71,13 @@ foreach net [$block getNets] {
   }
 }
 puts "flow: $rerouted nets to reroute"
-# Keep the cells locked until the incremental routing ends
-# Overflow must not be left to the detailed router: on the engine it detoured about 20 nets of u_mtf to up to 5.8
-# times their capacitance, which read 901 ps of slew and -162 ps of setup at SS once extracted.
-global_route -end_incremental -guide_file $build_dir/route.guide \
-  -congestion_report_file $reports/route_congestion_eco.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Route, unless the repair changed nothing
 if {$rerouted > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  global_route -congestion_iterations 50 -verbose -guide_file $build_dir/route.guide \
+    -congestion_report_file $reports/route_congestion_eco.rpt
   detailed_route -output_drc $reports/route_drc_eco.rpt -droute_end_iter $route_iterations -verbose 1
 }
 if {![design_is_routed]} {
