@@ -2,8 +2,8 @@ RTL repairs: abort at a slot pick, sensor settings and sensor clock after a core
 ======================================================================================
 
 Three faults were found at the ports and in a simulation of ``bsd_sensor_if``. Each is mended in the RTL of
-commit ``676c548``, and each has a test that fails on the RTL before it (``83d2033``) and passes after it. Both
-levels were then laid out again and signed off (section Layout and sign-off).
+commit ``676c548``, and each has a test that fails on the RTL before it (``83d2033``) and passes after it. Neither
+level of the repaired RTL is signed off yet, and section Layout and sign-off gives how far the layout got.
 
 Abort in the cycle of a slot pick
 ---------------------------------
@@ -102,9 +102,9 @@ Weaknesses of these tests:
 Layout and sign-off
 -------------------
 
-Both levels are to be laid out again from the repaired RTL with the flow at the head of the branch, as one
+Both levels were to be laid out again from the repaired RTL with the flow at the head of the branch, as one
 ``make -j2 signoff`` from a clean clone with an empty build folder (engine-21 and cluster-21), the engine at 12
-threads::
+threads, and the run was started again from the ECO after each change to the ECO script::
 
    make -j2 signoff ENGINE_THREADS=12 ENGINE_RUN=engine-21 CLUSTER_RUN=cluster-21 SIGNOFF_CORES=10
 
@@ -132,6 +132,16 @@ detailed routing with no violation. The ECO then did not close.
      - ``f6e685d``: the incremental route on the global routing stage's layers and capacities, no overflow allowed
      - the same 480 hold buffers; the incremental global route stopped on congestion (GRT-0232) after about 45
        minutes, so the run ended at the ECO
+   * - 4
+     - ``0e97ffb``: every signal net routed again from a full global route on the stage's layers and capacities
+     - the same 480 hold buffers; global route with no overflow in 5 min 41 s, detailed route with no violation.
+       Extracted at the start of the ``vt`` stage, the engine read setup -25.4 ps at SS, hold +1.5 ps at FF and
+       18 pins over the slew limit, all in ``u_mtf`` (422 ps at worst), so it still misses. The run was
+       stopped before its ``vt`` stage's figures were recorded
+
+A full global route of attempt 2's database (530 new or resized cells) had ended with no overflow in 178 s, which
+led to attempt 4. It routes, but the new routes no longer match the parasitics that the repair worked against,
+and the nets that miss are again in ``u_mtf``.
 
 The engine's global routing is tight: it needs 15 to 18 extra iterations to clear its overflow, and the detoured
 nets lie in the register arrays of ``u_mtf``. A trial of the clock tree and global routing stages on the same
@@ -140,4 +150,6 @@ tree stage against 1,666, and routed 611,783 um against 631,109 um (M2 and M3 at
 and 44.9%), so the tree order costs about 3% more wire while it halves the hold buffers. Both needed extra
 iterations. Release 1.2's engine passed the same ECO script with 707 hold buffers.
 
-No cluster was laid out, so neither level of the repaired RTL is signed off.
+No cluster was laid out, so neither level of the repaired RTL is signed off. The ECO needs either more room in
+``u_mtf`` or a repair that works against the parasitics of its own route. Which of these, and whether the
+engine's chains should stay in tree order, is open.

@@ -44,27 +44,35 @@ hold uncertainty.
 Release 1.2 is signed off: one `make signoff` from a clean clone passes both levels and every project check
 (*Release notes*, section 1.2). The bench of `57f4a5e` catches 30 of 30 mutants at the cluster.
 
-Release 1.3 is under way at the head of the branch and has not been laid out end to end, so the table remains
-release 1.2's. Closed so far, each with its run record:
+The RTL at the head of the branch is that of `676c548`, which mends three faults that release 1.2 carries. Each
+has a test that fails on the RTL before it and passes after it (*RTL repairs*):
 
-* The release 1.2 baseline, rebuilt byte for byte and measured by `make clock-skew` and `make power-split`
-  (*Clock and power baseline of release 1.2*). Every clock target misses there, and `signoff/pending` lists
-  `clock-skew` until a routed 1.3 layout meets it.
-* A new cluster clock distribution (specification, section Clock tree), reviewed twice (*Design review
-  results*). Routed in trial CT-17 (flow of `151efdd`) and read flat at SS after its ECO, the engines come 11.1 to 16.2 ps
-  after the spine, the four within 5.1 ps, and the spine's registers spread over 134.7 ps with the `sns_clk` registers (release 1.2:
-  +45.5 to +163.3 ps, 117.8 ps and 240.9 ps; *Cluster: clock tree trials*).
-* Scan chains stitched again in the order of the tree (*Scan chains stitched by the clock tree*), and the
-  cluster ECO's hold margin cut from 15 to 10 ps. The engine's hold buffers at the clock tree stage fall from
-  3,010 to 1,524 (same placement, working tree of `151efdd`). The routed trial CT-17 holds 2,942 after its ECO, under half of release 1.2's 6,057.
-* The grid stage ends the six M5 stripes under the notch pins, so no ECO edits the supply.
-* A `vt` stage after the ECO, which cut the 1.2 engine's SS leakage by 37% (*Engine: threshold voltage
-  recovery*), and Liberty views whose `clk` insertion arcs are measured on the routed tree (integration notes).
+* An ABORT that reaches an engine in the cycle in which it picks that slot ends the chunk once (engine unit check,
+  run `picks`). Before, the chunk got an error beat and then a second final beat with its bytes.
+* The sensor domain resets with EN low, so after a core reset no code is captured before SNS_CTRL's settings
+  arrive (cluster bench, run `sensor`).
+* A core reset lets a high phase of the sensor clock run its 9 cycles, so every phase on the sensor's `CLK` lasts
+  at least 10 ns against its 4 ns minimum (the same run). Before, one core reset in six cut a pulse to 1.1 ns.
+
+The specifications were corrected in eight places at the ports (bytes after a header, a core access at the end
+of a core reset, resets that meet an access, abort of a stream that has run dry, the table builder's bound,
+OVERSIZE by a literal, and a table of the engine's port fields).
+
+The head also carries the clock and power work that follows release 1.2, each with its run record: a new cluster
+clock distribution (specification, section Clock tree; routed in trial CT-17 with the engines 11.1 to 16.2 ps after
+the spine at SS and the spine's registers over 134.7 ps, *Cluster: clock tree trials*), scan chains stitched in
+tree order (*Scan chains stitched by the clock tree*), the grid stage ending the M5 stripes under the notch pins,
+a `vt` stage after the ECO (*Engine: threshold voltage recovery*) and Liberty views with measured `clk` insertion
+arcs.
 
 Open:
 
-* Release 1.3 itself: layouts of the current flow, sign-off of both levels, power at TT and sign-off slack.
-  No engine has been laid out with the current flow.
+* Layouts of the repaired RTL and their sign-off at both levels, so the table above remains release 1.2's. The
+  engine of the current flow (engine-21) routes clean, but its ECO does not yet close: nets rerouted in the
+  register arrays of `u_mtf` read setup -25.4 ps at SS and break the slew limit (*RTL repairs*, section Layout
+  and sign-off).
+* The clock-skew targets in `signoff/pending` (release 1.2 misses them), power at TT and sign-off slack of the
+  current flow.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
 * Engine views carry no derates, so the cluster scales their hold checks by 1.10.
