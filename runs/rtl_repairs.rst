@@ -136,8 +136,9 @@ detailed routing with no violation. The ECO then did not close.
      - ``0e97ffb``: every signal net routed again from a full global route on the stage's layers and capacities
      - the same 480 hold buffers; global route with no overflow in 5 min 41 s, detailed route with no violation.
        Extracted at the start of the ``vt`` stage, the engine read setup -25.4 ps at SS, hold +1.5 ps at FF and
-       18 pins over the slew limit, all in ``u_mtf`` (422 ps at worst), so it still misses. The run was
-       stopped before its ``vt`` stage's figures were recorded
+       68 pins over the slew limit, nearly all in ``u_mtf``, so it still misses. The ``vt`` stage left setup
+       at -17.8 ps and hold at +10.9 ps, with 68 pins still over the limit (551 ps at worst), and cut SS leakage from 1.65 to
+       1.03 mW (SLVT 18.5% to 0.9%). The run was stopped before its views and sign-off
 
 A full global route of attempt 2's database (530 new or resized cells) had ended with no overflow in 178 s, which
 led to attempt 4. It routes, but the new routes no longer match the parasitics that the repair worked against,

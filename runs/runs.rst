@@ -508,7 +508,8 @@ sign-off run, which extracts its own parasitics.
      - detailed route with no violation (flow of ``676c548`` at 12 threads, chains in tree order); the ECO stopped
        on congestion in its incremental global route in attempts 1 and 3; attempt 2, with overflow left to the
        detailed router, detoured nets in ``u_mtf`` to setup -162.0 ps at SS, and attempt 4, from a full global
-       route, read setup -25.4 ps at SS and hold +1.5 ps at FF once extracted; no views, no sign-off
+       route, read setup -25.4 ps at SS, hold +1.5 ps at FF and 68 slew misses once extracted (-17.8 ps after
+       the ``vt`` stage); no views, no sign-off
      - 0.0 (global route)
      - 0.0
      - +12.0 (global route)

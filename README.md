@@ -69,7 +69,7 @@ Open:
 
 * Layouts of the repaired RTL and their sign-off at both levels, so the table above remains release 1.2's. The
   engine of the current flow (engine-21) routes clean, but its ECO does not yet close: nets rerouted in the
-  register arrays of `u_mtf` read setup -25.4 ps at SS and break the slew limit (*RTL repairs*, section Layout
+  register arrays of `u_mtf` read setup -25.4 ps at SS and 68 pins break the slew limit (*RTL repairs*, section Layout
   and sign-off).
 * The clock-skew targets in `signoff/pending` (release 1.2 misses them), power at TT and sign-off slack of the
   current flow.
