@@ -35,7 +35,19 @@ a path that gets fewer than four.
    * - ``676c548``
      - BENCH PASS, 5 aborts in a pick cycle on each path, with both shadow counts and 8 seeds
 
-The whole unit check passes 33 runs on ``676c548``. The pick offsets are nearly fixed (1 cycle after a starved
+The bench's lines on the RTL before the fix (first four of 15) and after it::
+
+   BENCH FAIL slot 0: second final beat at cycle 978 for chunk 2 (5 bytes, cause 0, error 0)
+   BENCH FAIL slot 0: second final beat at cycle 8877 for chunk 18 (4 bytes, cause 0, error 0)
+   BENCH FAIL slot 0: second final beat at cycle 16776 for chunk 34 (3 bytes, cause 0, error 0)
+   BENCH FAIL slot 0: second final beat at cycle 24778 for chunk 50 (5 bytes, cause 0, error 0)
+
+   bench: 5 aborts placed in the pick cycle after a starved owner (75 picks, abort offsets 1 to 9)
+   bench: 5 aborts placed in the pick cycle at the owner's chunk end (45 picks, abort offsets 7 to 8)
+   bench: 5 aborts placed in the pick cycle with no owner (80 picks, abort offsets 3 to 3)
+   BENCH PASS
+
+The whole unit check passes 33 runs on ``676c548`` (``ENGINE CHECK PASS: 33 runs``). The pick offsets are nearly fixed (1 cycle after a starved
 owner, 7 to 8 at the owner's chunk end and 3 with no owner), so each sweep hits each path once. Only slot 0 is
 aborted and only slot 2 owns the engine in this run.
 
@@ -83,6 +95,16 @@ must leave every phase of ``CLK`` at least 4 ns, which the model checks against 
        1.112 ns
    * - ``676c548``
      - BENCH PASS, shortest high and low phase 10.008 ns
+
+The run's lines on the RTL before the fix and after it::
+
+   BENCH FAIL t=59294000 cycle=53322 TEMP[16] or ot_alarm rose after 8 of 8 core resets with SNS_CTRL.EN 0: codes converted with EN low were captured
+   BENCH FAIL t=81214000 cycle=73034 ot_alarm did not follow the code for SNS_CTRL's TRIM and OT_THRESH after 4 of 8 core resets
+   BENCH FAIL t=81214000 cycle=73034 the sensor converted with other settings than SNS_CTRL's after 8 of 8 core resets
+   [83680000] %Error: thermal_sensor_model.sv:51: Assertion failed in bsd_cluster_tb.dut.u_sensor: CLK high for 1.112 ns, minimum pulse width is 4.0 ns
+
+   t=104147000 sensor clock: 144 core resets, 72 of them with CLK high, 8906 CLK phases, shortest high 10.008 ns, shortest low 10.008 ns, 0 conversions with other settings
+   BENCH PASS
 
 The sign-off's design check passes with the new bench (12 runs, nothing reached inside the design), and its bench
 check passes 16 of 16 items, with the twelve runs taking 43 s in all on a loaded machine (at most 40 s is the
@@ -139,6 +161,21 @@ detailed routing with no violation. The ECO then did not close.
        68 pins over the slew limit, nearly all in ``u_mtf``, so it still misses. The ``vt`` stage left setup
        at -17.8 ps and hold at +10.9 ps, with 68 pins still over the limit (551 ps at worst), and cut SS leakage from 1.65 to
        1.03 mW (SLVT 18.5% to 0.9%). The run was stopped before its views and sign-off
+
+The router's and the ``vt`` stage's lines, attempts 1 to 4::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   vt: worst setup at SS (ps)            -162.04      -157.73
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Total          2581717        911904           35.32%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:05:41
+   vt: 52087 cells, worst setup -25.36 ps at SS, worst hold 1.52 ps at FF, setup margin 30 ps
+   vt: worst setup at SS (ps)             -25.36       -17.80
+   vt: pins over their slew limit             68           68
+
+No sign-off run was made on engine-21, so no sign-off check has failed on the repaired RTL and
+``signoff/pending`` has no row for it. Release 1.2 remains the signed-off layout.
 
 A full global route of attempt 2's database (530 new or resized cells) had ended with no overflow in 178 s, which
 led to attempt 4. It routes, but the new routes no longer match the parasitics that the repair worked against,
