@@ -113,6 +113,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 1,170 s (20 min)
      - the engine's ECO at 12 threads, the trial at ``nice -n 19``
      - *CI trials*
+   * - ``928c98f``
+     - pass
+     - 1,236 s (21 min)
+     - nothing
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
