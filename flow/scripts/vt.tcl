@@ -277,6 +277,79 @@ proc raise_vt {from to} {
   return [list $swapped $undone]
 }
 
+# Lower the threshold voltage along the paths under a setup target
+# Each cell on such a path that has a faster twin takes it, a round at a time. A swap that leaves a hold slack
+# through the cell lower and under the hold margin is undone, and so is a whole round that then lowers the worst
+# hold under its floor or adds hold endpoints under the margin.
+proc speed_up_paths {target rounds} {
+  set db [ord::get_db]
+  set faster [dict create R L L SL]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $target -group_path_count 100000 \
+      -endpoint_path_count 1]
+    if {![llength $paths]} break
+
+    # Collect the cells of every path once
+    # The path objects do not survive a timing query, so their cells are listed first.
+    set path_cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        lappend path_cells {*}[get_cells -quiet -of_objects [get_property $point pin]]
+      }
+    }
+    set seen [dict create]
+    set batch {}
+    foreach cell $path_cells {
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set inst [sta::sta_to_db_inst $cell]
+      if {[held_reason $cell $inst] ne ""} continue
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem vt] || ![dict exists $faster $vt]} continue
+      set twin [$db findMaster $stem[dict get $faster $vt]]
+      if {$twin eq "NULL"} continue
+      lappend batch [list $cell $inst $master $twin [cell_slack $cell slack_min]]
+    }
+    if {![llength $batch]} break
+
+    # Swap, then undo the swaps that cost hold under the margin
+    foreach entry $batch {
+      lassign $entry cell inst master twin
+      $inst swapMaster $twin
+    }
+    set kept {}
+    foreach entry $batch {
+      lassign $entry cell inst master twin hold_start
+      set hold [cell_slack $cell slack_min]
+      if {$hold < $hold_start && $hold < $::vt_hold_margin} {
+        $inst swapMaster $master
+      } else {
+        lappend kept $entry
+      }
+    }
+
+    # Check the whole design
+    set worst_setup [path_slack max slow]
+    set worst_hold [path_slack min {slow fast}]
+    set short_holds [short_hold_count]
+    puts "vt: setup round $round, [llength $paths] endpoints under $target ps, [llength $kept] of [llength $batch]\
+      cells lowered, worst setup [format %.2f $worst_setup] ps, worst hold [format %.2f $worst_hold] ps"
+    if {$worst_hold < $::vt_hold_floor || $short_holds > $::vt_short_holds} {
+      foreach entry $kept {
+        lassign $entry cell inst master
+        $inst swapMaster $master
+      }
+      puts "vt: setup round $round undone, $short_holds hold endpoints under $::vt_hold_margin ps"
+      break
+    }
+    if {![llength $kept]} break
+    incr swapped [llength $kept]
+  }
+  return $swapped
+}
+
 # Record the figures before
 # The session holds the slow and fast corners only, so leakage is read at SS.
 set counts_before [vt_counts]
@@ -285,11 +358,18 @@ set leakage_before [slow_leakage]
 set setup_before [path_slack max slow]
 set hold_before [path_slack min fast]
 set vt_hold_floor [path_slack min {slow fast}]
-set vt_setup_floor [expr {min($setup_before, $vt_setup_margin)}]
 set vt_short_holds [short_hold_count]
 set vt_slew_violations [sta::max_slew_violation_count]
 puts "vt: $cells cells, worst setup [format %.2f $setup_before] ps at SS, worst hold [format %.2f $hold_before] ps\
   at FF, setup margin $vt_setup_margin ps"
+
+# Speed up the paths under the setup target, then hold every later swap to the setup reached
+# The target is the ECO's setup margin at both levels. The ECO's detailed route moves slack by up to 25 ps from
+# what the ECO repaired against, and a faster twin has the same footprint and pins, so it needs no new route.
+set vt_setup_target 15
+set vt_setup_rounds 8
+set setup_swaps [speed_up_paths $vt_setup_target $vt_setup_rounds]
+set vt_setup_floor [expr {min([path_slack max slow], $vt_setup_margin)}]
 
 # Raise SLVT first, where a swap saves most
 lassign [raise_vt SL L] slvt_swaps slvt_undone
@@ -322,6 +402,7 @@ lappend lines [format "%-28s %12d %12d" "hold endpoints under $vt_hold_margin ps
   $short_holds_after]
 lappend lines [format "%-28s %12d %12d" "pins over their slew limit" $vt_slew_violations $slew_violations_after]
 lappend lines ""
+lappend lines [format "%-28s %12d swapped" "lowered for setup" $setup_swaps]
 lappend lines [format "%-28s %12d swapped %8d undone" "SLVT to LVT" $slvt_swaps $slvt_undone]
 lappend lines [format "%-28s %12d swapped %8d undone" "LVT to RVT" $lvt_swaps $lvt_undone]
 lappend lines ""
