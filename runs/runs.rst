@@ -518,3 +518,16 @@ sign-off run, which extracts its own parasitics.
      - 13345
      - 47%
      - rtl_repairs.rst
+   * - engine-22
+     - ``676c548``, the three repairs
+     - engine-21 from its detailed route, with the ECO repairing against its own global routes (``4076096``) and
+       the ``vt`` stage lowering the threshold voltage on paths under 15 ps (``2719d7d``); GDS; sign-off run
+       SIGNOFF PASS once ``runs/signoff.csv`` was recorded again
+     - +22.8 (sign-off)
+     - 0.0 (sign-off)
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 13401
+     - 47%
+     - rtl_repairs.rst

@@ -68,10 +68,11 @@ arcs.
 
 Open:
 
-* Layouts of the repaired RTL and their sign-off at both levels, so the table above remains release 1.2's. The
-  engine of the current flow (engine-21) routes clean, but its ECO does not yet close: nets rerouted in the
-  register arrays of `u_mtf` read setup -25.4 ps at SS and 68 pins break the slew limit (*RTL repairs*, section Layout
-  and sign-off).
+* The cluster's layout of the repaired RTL and its sign-off, so the table above remains release 1.2's. The engine
+  of the current flow signs off (engine-22: SIGNOFF PASS with setup +22.8 ps at SS and hold +11.5 ps at FF, once
+  `runs/signoff.csv` was recorded again), after the ECO was made to repair against its own global routes and the
+  `vt` stage to lower the threshold voltage on paths under 15 ps (*RTL repairs*, section engine-22). No cluster
+  on engine-22's views has been signed off.
 * The clock-skew targets in `signoff/pending` (release 1.2 misses them), power at TT and sign-off slack of the
   current flow.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
