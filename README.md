@@ -8,9 +8,8 @@ builder, the output combiner, the register port and the thermal sensor. The targ
 
 <img src="runs/engine_layout.png" width="300" alt="Routed engine"> <img src="runs/cluster_layout.png" width="300" alt="Routed cluster">
 
-The pictures show release 1.2's routed engine (run engine-16) and routed cluster (run cluster-16), drawn by `make picture`.
-No layout of the RTL at the head is complete, so they are not redrawn.
-The cluster reads each engine as an abstract, drawn as an outline.
+The pictures show the routed engine of the RTL at the head (run engine-22) and release 1.2's routed cluster (run
+cluster-16), drawn by `make picture`. The cluster reads each engine as an abstract, drawn as an outline.
 
 ## Targets and results
 
