@@ -118,13 +118,18 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 1,236 s (21 min)
      - nothing
      - *CI trials*
+   * - ``b3a51f3``
+     - pass
+     - 1,835 s (31 min)
+     - the detailed route and ECO of cluster-22 at 14 threads, the trial at ``nice -n 10``
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
 passed.
 
 With the machine otherwise idle a trial of ``make -j3 test`` took 14 to 19 minutes. Beside layout or sign-off runs
-it took up to 25 minutes, and 37 minutes beside the detailed route of a cluster trial at 14 threads. The trial of
+it took up to 31 minutes, and 37 minutes beside the detailed route of a cluster trial at 14 threads. The trial of
 ``1a1a72d`` ran the parts one after another and is not comparable.
 
 The record of cluster-16 notes a CI trial at the lowest priority beside that run without naming its commit or
