@@ -1,0 +1,142 @@
+# Slew, capacitance and fanout repair on the extracted wires
+
+source flow/scripts/common.tcl
+set ::clock_tree_built 1
+load_stage $::env(PREVIOUS_STAGE) corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source flow/$level/groute.tcl
+source flow/$level/eco.tcl
+set reports $build_dir/reports
+file mkdir $reports
+
+# Annotate both corners with the ECO's parasitics
+# The threshold voltage stage changes masters alone, so the ECO's wires and their extraction still hold.
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+tee -file $reports/drv_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set violations_before [sta::max_slew_violation_count]
+puts "flow: $violations_before pins over their slew limit on the extracted wires"
+
+# Record each cell's master and each net's pins
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+# Repair slew with the ECO's margin, and route the changes incrementally
+# A long net from a register to a port buffer can read over the limit only once it is extracted, because the
+# ECO repaired it against its global route. The other nets keep their wires.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# Give the registers that the engines' outputs reach the hold allowance of the engines' views
+# The fast view of the engine gives its output arcs about 30 ps more than its netlist does in flat timing. On
+# cluster-22, u_engine1's out_data[31] read 259.9 ps from clk in the view against 232.5 ps flat, and hold into
+# the lane register 31.1 ps against -0.3 ps flat, with 31 to 35 ps between the two on the ten worst paths. The
+# registers behind those paths take that much more hold uncertainty in this session, so the repair below gives
+# them the ECO's margin in flat timing too.
+set boundary_hold_allowance 35
+set sdc_channel [open $sdc_file]
+if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} [read $sdc_channel] -> hold_uncertainty]} {
+  error "drv: $sdc_file sets no hold uncertainty on all clocks"
+}
+close $sdc_channel
+set engines [get_cells -quiet -filter "ref_name == bsd_engine" *]
+set boundary_clock_pins {}
+if {[llength $engines]} {
+  set_false_path -hold -to [get_clocks sns_clk]
+  set engine_outputs [get_pins -of_objects $engines -filter "direction == output"]
+  set paths [find_timing_paths -from $engine_outputs -path_delay min -scenes fast \
+    -slack_max [expr {$hold_margin + $boundary_hold_allowance}] -group_path_count 1000000 -endpoint_path_count 1]
+  set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
+  set probe ""
+  foreach endpoint $endpoints {
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $endpoint]]
+    if {![llength $cell]} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin]} continue
+    lappend boundary_clock_pins {*}$clock_pin
+    if {$probe eq ""} {
+      set probe $endpoint
+    }
+  }
+  puts "flow: [llength $endpoints] endpoints behind the engines' outputs under\
+    [expr {$hold_margin + $boundary_hold_allowance}] ps of hold at FF, [llength $boundary_clock_pins] register clock pins"
+}
+if {[llength $boundary_clock_pins]} {
+  set slack_before [get_property [get_pins $probe] slack_min]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $boundary_hold_allowance}] $boundary_clock_pins
+  set slack_after [get_property [get_pins $probe] slack_min]
+  puts "flow: hold at $probe [format %.2f $slack_before] ps, [format %.2f $slack_after] ps with the allowance"
+  if {abs($slack_before - $slack_after - $boundary_hold_allowance) > 0.5} {
+    error "drv: the clock pin uncertainty moved hold at $probe by [format %.2f [expr {$slack_before - $slack_after}]] ps,\
+      not by $boundary_hold_allowance ps"
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+}
+
+# Legalize the new and resized cells alone
+set locked {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr moved
+  }
+}
+puts "flow: $moved new or resized cells"
+if {$moved > 0} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![dict exists $masters_before $inst_name] ||
+        [dict get $masters_before $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+      set touched 1
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$touched} {
+    incr rerouted
+  }
+}
+puts "flow: $rerouted nets to route again"
+global_route -end_incremental -guide_file $build_dir/route.guide \
+  -congestion_report_file $reports/route_congestion_drv.rpt
+
+# Route in detail, unless the repair changed nothing
+if {$rerouted > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $reports/route_drc_drv.rpt -droute_end_iter $route_iterations -verbose 1
+}
+if {![design_is_routed]} {
+  error "drv: nets are left unrouted"
+}
+
+# Report against the parasitics read above, with the new nets unannotated
+report_stage drv
+
+save_stage drv
