@@ -2,8 +2,8 @@ RTL repairs: abort at a slot pick, sensor settings and sensor clock after a core
 ======================================================================================
 
 Three faults were found at the ports and in a simulation of ``bsd_sensor_if``. Each is mended in the RTL of
-commit ``676c548``, and each has a test that fails on the RTL before it (``83d2033``) and passes after it. Neither
-level of the repaired RTL is signed off yet, and section Layout and sign-off gives how far the layout got.
+commit ``676c548``, and each has a test that fails on the RTL before it (``83d2033``) and passes after it. The engine
+of the repaired RTL is signed off (section engine-22), and section cluster-22 gives how far the cluster got.
 
 Abort in the cycle of a slot pick
 ---------------------------------
@@ -256,4 +256,53 @@ release 1.2's::
    SIGNOFF FAIL bsd_engine (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Both figures belong to a new layout. The wire is 5.7% longer than release 1.2's. The chains in tree order took
-about 3% more wire at global route in the trial above, and the rest was not traced. The run was repeated with ``--record`` to bring ``runs/signoff.csv`` to engine-22.
+about 3% more wire at global route in the trial above, and the rest was not traced. The run was repeated with
+``--record`` to bring ``runs/signoff.csv`` to engine-22 (SIGNOFF PASS, record not compared), and the next
+``make signoff`` ran the engine's sign-off once more on the same files::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS bsd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+cluster-22: slew and hold after the threshold voltage stage
+-----------------------------------------------------------
+
+The cluster was laid out from synthesis on engine-22's views at 14 threads. Global routing ended with no
+overflow, detailed routing with 1 violation after 64 passes, and the cluster's ECO (``4076096``) with none. The
+ECO's first repair, on the detailed route's extraction, changed 11 cells, and its repair against the full global
+route 11 more (3 buffers on 25 nets). The ``vt`` stage found setup +30.3 ps at SS, so it lowered no cell.
+
+Two misses were left. The ``vt`` stage's session read one pin over the slew limit, on a 125 um net from a
+register to the ``reg_rdata[21]`` port buffer, which the ECO had repaired against its global route::
+
+   output4428/A                          320.00  354.10  -34.10 (VIOLATED)
+    place1434/Y output (BUFx2_ASAP7_75t_L) (126, 176)
+    output4428/A input (BUFx2_ASAP7_75t_L) 0.38-0.52 (1, 176)
+
+An SLVT twin of the driver gave 335.6 ps, still over the limit, so the net needs a larger driver or a buffer
+and a new route. Flat timing of both levels then failed at FF by 0.3 ps, from the output registers of
+``u_engine1`` into the combiner's lane registers::
+
+   flat_timing: hold at fast: WNS -0.3 ps, TNS -0.3 ps
+          -0.3  u_engine1/u_output/out_data[31]$_DFFE_PP_/QN -> u_combine/g_lane[1].u_lane/in_entry[31]$_DFF_P_/D
+   FLAT TIMING FAIL
+
+The cluster's session, which reads the engine's fast view, timed the same path at +31.1 ps, with the output arc
+at 259.9 ps from the engine's ``clk`` pin, where the flat netlist gives 232.5 ps. On the ten worst paths the two
+differ by 31 to 35 ps. The lane registers are clocked 40 ps after the engine's output registers in the flat
+netlist (352.5 against 312.0 ps), so the short boundary paths have no room for that error. Why the view's arc is
+longer was not traced in this run. The cluster's sign-off run had started and was stopped, together with the
+scan shift simulation, once these two misses were known.
+
+``5d6943e`` adds a cluster stage, ``drv``, between ``vt`` and ``finish``. On the ECO's extraction it repairs
+slew with the ECO's 15% margin. It gives every register that an engine output reaches with less than 45 ps of
+hold at FF 35 ps more hold uncertainty, checks on one of them that its slack moved by exactly that, and repairs
+hold with the ECO's 10 ps margin. The changed nets alone lose their wires, and the stage routes them
+incrementally. The stage's lines on cluster-22::
+
+   flow: 1 pins over their slew limit on the extracted wires
+   [INFO RSZ-0038] Inserted 9 buffers in 35 nets.
+   flow: 27 endpoints behind the engines' outputs under 45 ps of hold at FF, 27 register clock pins
+   flow: hold at u_combine/g_lane[1].u_lane/in_entry[31]$_DFF_P_/D 31.08 ps, -3.92 ps with the allowance
+   [INFO RSZ-0032] Inserted 98 hold buffers.
+   flow: 110 new or resized cells
+   flow: 178 nets to route again

@@ -522,7 +522,8 @@ sign-off run, which extracts its own parasitics.
      - ``676c548``, the three repairs
      - engine-21 from its detailed route, with the ECO repairing against its own global routes (``4076096``) and
        the ``vt`` stage lowering the threshold voltage on paths under 15 ps (``2719d7d``); GDS; sign-off run
-       SIGNOFF PASS once ``runs/signoff.csv`` was recorded again
+       SIGNOFF PASS once ``runs/signoff.csv`` was recorded again, and SIGNOFF PASS with the record compared (28
+       checks) in the next ``make signoff``
      - +22.8 (sign-off)
      - 0.0 (sign-off)
      - +11.5 (sign-off)
@@ -530,4 +531,17 @@ sign-off run, which extracts its own parasitics.
      - 0
      - 13401
      - 47%
+     - rtl_repairs.rst
+   * - cluster-22
+     - ``676c548``, the three repairs
+     - from synthesis on engine-22's views at 14 threads (flow of ``2719d7d``) to GDS; one pin over the slew limit
+       and flat timing 0.3 ps short of hold at FF across the engine boundary, so its sign-off was stopped; then
+       the ``drv`` stage of ``5d6943e`` on its ``vt`` database
+     - +30.3 (flow, ``vt``)
+     - 0.0
+     - -0.3 (flat, FF)
+     - 0
+     - 1 after 64 passes, 0 after the ECO
+     - 127472
+     - 86%
      - rtl_repairs.rst
