@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 
 # Repair slew with the ECO's margin, and route the changes incrementally
 # A long net from a register to a port buffer can read over the limit only once it is extracted, because the
-# ECO repaired it against its global route. The other nets keep their wires.
+# ECO repaired it against its global route.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
@@ -102,7 +102,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Destroy the wires of every net whose pins changed or moved
+# Find the nets whose pins changed or moved
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -116,10 +116,10 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
@@ -127,8 +127,16 @@ puts "flow: $rerouted nets to route again"
 global_route -end_incremental -guide_file $build_dir/route.guide \
   -congestion_report_file $reports/route_congestion_drv.rpt
 
-# Route in detail, unless the repair changed nothing
+# Route every signal net again along its global route, unless the repair changed nothing
+# With the other nets' wires kept, the detailed router stopped in its third pass on cluster-22 on two pins
+# without access point (DRT-1231) on nets that the repair had not touched, as the ECO's once did.
 if {$rerouted > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $reports/route_drc_drv.rpt -droute_end_iter $route_iterations -verbose 1
 }
