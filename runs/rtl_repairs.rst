@@ -306,3 +306,54 @@ incrementally. The stage's lines on cluster-22::
    [INFO RSZ-0032] Inserted 98 hold buffers.
    flow: 110 new or resized cells
    flow: 178 nets to route again
+
+After its detailed route (0 violations, every net routed again along its global route, ``393ea02``), the cluster
+was finished and timed flat::
+
+   flat_timing: setup at slow: WNS 18.7 ps, TNS 0.0 ps
+   flat_timing: hold at slow: WNS 31.4 ps, TNS 0.0 ps
+   flat_timing: hold at fast: WNS 9.1 ps, TNS 0.0 ps
+   FLAT TIMING PASS
+
+The cluster's sign-off run (``signoff run signoff/bsd_cluster.toml -j 12``) then passed slack, electrical,
+corners, clocks, routing, LVS and the grid, but failed equivalence with both the synthesized netlist and the RTL,
+and every gate-level run of the final netlist::
+
+   FAIL  equiv        4 of 6 items passed, 176 s
+           fail registers: 6 of 12921 registers' next states differ from the synthesised netlist: u_tables.u_ring.beat_data[75], u_tables.u_ring.desc_end[0][7], ...
+           fail macros: 1 of 965 macro inputs differ from the synthesised netlist: u_tables.u_ring.u_staging.u_macro/addr_in[7]
+   FAIL  gatesim      13 of 24 items passed, 565 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL t=986000 cycle=887 stream 0 chunk 0: chunk ended after 0 bytes, expected 65536, ...
+   FAIL  rtl          4 of 6 items passed, 799 s
+
+The fan-in of the staging SRAM's ``addr_in[7]`` is the same in the databases of the detailed route, both ECOs,
+``vt`` and ``drv``. One input of its AND gate (``u_tables/u_ring/_2326_``) is driven through three buffers
+(``place3370``, ``wire4861``, ``wire4862``) by ``u_combine/g_lane[1].u_lane/beat_strb[9]``, a register of the
+combiner, which is the last flop of chain 18 after the clock tree stage. In the placed database the buffer
+``place3370`` sat on the output of the ring register that ended chain 18 and drove both that gate and the way
+to ``scan_out[18]``. The scan chain reordering of the clock tree stage takes the first buffer on the last flop's
+net that leads to the output port as the chain's tail, and moved it to the new last flop, so the gate moved with
+it. The engine's equivalence passed, so no engine chain ended on such a shared buffer.
+
+The run ended::
+
+   SIGNOFF FAIL bsd_cluster (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Power and drop were not measured, because their activity comes from the workload run on the final netlist,
+which fails. The record check missed the power figure for the same reason, and the cell area (9,529 um2) is 4%
+under release 1.2's recorded 9,930.8 um2. The scan shift simulation passed (SCAN SHIFT PASS, 20
+chains). These misses stand in ``signoff/pending`` under ``bsd_cluster``.
+
+The reordering now takes as the tail the first buffer input below which the output port is all that is
+reached, or the port itself, so the logic stays on the flop that drove it. The clock tree stage was run by hand
+with the new script on cluster-22's placement (4 threads), and the gate's input is again driven from the ring's
+``write_pointer[7]`` through ``place3370``, as in the placed database::
+
+   flow: reordered chain scan_in[18] -> scan_out[18], 4247 flops
+     A  B AND2x2 u_tables/u_ring/_2326_
+     A  B  A BUFx3 place3370
+     A  B  A  A SDFHx1 u_tables/u_ring/write_pointer\[7\]$_SDFFE_PN0P_
+
+No other connection of that trial was compared with the placed database, and no equivalence check ran on it.
+The change alters an input of the clock tree stage at both levels, so the next layout runs both levels again
+from that stage. Neither level has been laid out with it.

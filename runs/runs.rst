@@ -536,12 +536,14 @@ sign-off run, which extracts its own parasitics.
      - ``676c548``, the three repairs
      - from synthesis on engine-22's views at 14 threads (flow of ``2719d7d``) to GDS; one pin over the slew limit
        and flat timing 0.3 ps short of hold at FF across the engine boundary, so its sign-off was stopped; then
-       the ``drv`` stage of ``5d6943e`` on its ``vt`` database
-     - +30.3 (flow, ``vt``)
+       the ``drv`` stage of ``393ea02`` on its ``vt`` database, to GDS; FLAT TIMING PASS at SS and FF; sign-off
+       run SIGNOFF FAIL on equivalence and gate-level runs, from a logic connection that the clock tree stage's
+       scan reordering moved
+     - +18.7 (flat, SS)
      - 0.0
-     - -0.3 (flat, FF)
+     - +9.1 (flat, FF)
      - 0
-     - 1 after 64 passes, 0 after the ECO
+     - 1 after 64 passes, 0 after the ECO and after ``drv``
      - 127472
      - 86%
      - rtl_repairs.rst

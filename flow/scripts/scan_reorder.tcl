@@ -41,6 +41,56 @@ proc scan_loads_of {net} {
   return $found
 }
 
+# Whether a net leads to nothing but one output port, through buffers
+proc scan_reaches_only {net port} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {$bterm ne $port} {
+        return 0
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![scan_is_buffer [$iterm getInst]]} {
+        return 0
+      }
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend pending $out
+      }
+    }
+  }
+  return 1
+}
+
+# The pin where a chain's own way to its output port begins, from the last flop's net
+# A buffer that placement put on the last flop's output can drive logic as well as the way to the port. Moving
+# that buffer to another flop would move the logic too (cluster-22: the table ring's read address took a combiner
+# register), so the tail is the first buffer input below which the port is all that is reached, or the port.
+proc scan_tail {net port} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch [$net getBTerms] $port] >= 0} {
+      return [list bterm $port]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![scan_is_buffer [$iterm getInst]]} continue
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out eq "NULL" || [lsearch -index 1 [scan_loads_of $out] $port] < 0} continue
+      if {[scan_reaches_only $out $port]} {
+        return [list iterm $iterm]
+      }
+      lappend pending $out
+    }
+  }
+  return ""
+}
+
 # The flops of one chain in order, walked from its input port
 proc scan_chain_flops {number} {
   set block [ord::get_db_block]
@@ -301,16 +351,7 @@ proc reorder_scan_chains {groups clocks late_hop corner} {
     foreach number $group {
       set out_port [$block findBTerm scan_out\[$number\]]
       set last_net [[[lindex [dict get $old $number] end] findITerm QN] getNet]
-      set tail ""
-      foreach iterm [$last_net getITerms] {
-        if {![$iterm isInputSignal] || ![scan_is_buffer [$iterm getInst]]} continue
-        if {[lsearch -index 1 [scan_loads_of [[[$iterm getInst] findITerm Y] getNet]] $out_port] >= 0} {
-          set tail [list iterm $iterm]
-        }
-      }
-      if {[lsearch [$last_net getBTerms] $out_port] >= 0} {
-        set tail [list bterm $out_port]
-      }
+      set tail [scan_tail $last_net $out_port]
       if {$tail eq ""} {
         error "scan_reorder: no pin takes chain $number to scan_out\[$number\]"
       }

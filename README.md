@@ -67,13 +67,14 @@ arcs.
 
 Open:
 
-* The cluster's layout of the repaired RTL and its sign-off, so the table above remains release 1.2's. The engine
-  of the current flow signs off (engine-22: SIGNOFF PASS with setup +22.8 ps at SS and hold +11.5 ps at FF),
-  after the ECO was made to repair against its own global routes and the `vt` stage to lower the threshold
-  voltage on paths under 15 ps (*RTL repairs*, section engine-22). The cluster on its views (cluster-22) left one
-  pin over the slew limit and flat timing 0.3 ps short of hold at FF across an engine boundary, where the
-  engine's fast view reads the output arcs 31 to 35 ps longer than the flat netlist. A cluster stage `drv` now
-  repairs both after the `vt` stage (section cluster-22). No cluster on engine-22's views has been signed off.
+* The cluster of the repaired RTL is not signed off, so the table above remains release 1.2's. The engine of the
+  current flow signs off (engine-22: SIGNOFF PASS with setup +22.8 ps at SS and hold +11.5 ps at FF, *RTL
+  repairs*, section engine-22). The cluster on its views (cluster-22, flow of `393ea02`) passes flat timing at SS
+  and FF (setup +18.7 ps, hold +9.1 ps at FF) and sign-off's timing, electrical, routing and LVS checks, but fails
+  equivalence and every gate-level run: the clock tree stage's scan reordering moved a buffer that drove ring
+  logic as well as the way to `scan_out[18]` (section cluster-22, and the three `bsd_cluster` rows of
+  `signoff/pending`). The reordering is mended at the head. No layout has it yet, and it runs both levels again
+  from the clock tree stage.
 * The clock-skew targets in `signoff/pending` (release 1.2 misses them), power at TT and sign-off slack of the
   current flow.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
