@@ -72,11 +72,12 @@ Open:
   repairs*, section engine-22). The cluster on its views (cluster-22, flow of `393ea02`) passes flat timing at SS
   and FF (setup +18.7 ps, hold +9.1 ps at FF) and sign-off's timing, electrical, routing and LVS checks, but fails
   equivalence and every gate-level run: the clock tree stage's scan reordering moved a buffer that drove ring
-  logic as well as the way to `scan_out[18]` (section cluster-22, and the three `bsd_cluster` rows of
+  logic as well as the way to `scan_out[18]` (section cluster-22, and the `bsd_cluster` rows of
   `signoff/pending`). The reordering is mended at the head. No layout has it yet, and it runs both levels again
   from the clock tree stage.
-* The clock-skew targets in `signoff/pending` (release 1.2 misses them), power at TT and sign-off slack of the
-  current flow.
+* The clock-skew targets in `signoff/pending`. Release 1.2 misses them. cluster-22 meets them by the project's
+  checks, but is not signed off. Power at TT of the current flow is not measured, since cluster-22's workload run
+  on its final netlist fails.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
 * Engine views carry no derates, so the cluster scales their hold checks by 1.10.
