@@ -344,6 +344,19 @@ which fails. The record check missed the power figure for the same reason, and t
 under release 1.2's recorded 9,930.8 um2. The scan shift simulation passed (SCAN SHIFT PASS, 20
 chains). These misses stand in ``signoff/pending`` under ``bsd_cluster``.
 
+The layout check (``make check-layout``) ran after both sign-off runs and failed::
+
+   check_layout: pass  engine SLVT 535 of 48953 standard cells, 1.1% (at most 28%)
+   check_layout: pass  cluster SLVT 1796 of 56193 standard cells, 3.2% (at most 28%)
+   check_layout: MISS  engine utilization 47.0% (48 +- 1)
+   check_layout: info  engine static drop 0.326% (ir check pass, database matches)
+   check_layout: MISS  cluster signoff report has no ir_drop_pct (ir check error)
+   check_layout: FAIL, 3 misses
+
+engine-22's utilization is under 47% by less than the printed digit. Its cells, taps and SRAMs cover less than
+release 1.2's engine (7,257 against 7,313 um2 of standard cells), which had about twice the hold buffers at the
+clock tree stage. The engine's floorplan was not changed here, and the miss stands in ``signoff/pending``.
+
 The reordering now takes as the tail the first buffer input below which the output port is all that is
 reached, or the port itself, so the logic stays on the flop that drove it. The clock tree stage was run by hand
 with the new script on cluster-22's placement (4 threads), and the gate's input is again driven from the ring's
