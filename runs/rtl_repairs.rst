@@ -354,8 +354,8 @@ The layout check (``make check-layout``) ran after both sign-off runs and failed
    check_layout: FAIL, 3 misses
 
 engine-22's utilization is under 47% by less than the printed digit. Its cells, taps and SRAMs cover less than
-release 1.2's engine (7,257 against 7,313 um2 of standard cells), which had about twice the hold buffers at the
-clock tree stage. The engine's floorplan was not changed here, and the miss stands in ``signoff/pending``.
+release 1.2's engine (7,257 against 7,313 um2 of standard cells). Release 1.2's chains were in name order, which
+took 3,080 hold buffers at the clock tree stage in the trial above against 1,666 in tree order. The engine's floorplan was not changed here, and the miss stands in ``signoff/pending``.
 
 The reordering now takes as the tail the first buffer input below which the output port is all that is
 reached, or the port itself, so the logic stays on the flop that drove it. The clock tree stage was run by hand
