@@ -123,12 +123,17 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 1,835 s (31 min)
      - the detailed route and ECO of cluster-22 at 14 threads, the trial at ``nice -n 10``
      - *CI trials*
+   * - ``0bba286``
+     - pass
+     - 766 s (13 min)
+     - the scan shift simulation and layout check of cluster-22
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
 passed.
 
-With the machine otherwise idle a trial of ``make -j3 test`` took 14 to 19 minutes. Beside layout or sign-off runs
+With the machine otherwise idle a trial of ``make -j3 test`` took 13 to 19 minutes. Beside layout or sign-off runs
 it took up to 31 minutes, and 37 minutes beside the detailed route of a cluster trial at 14 threads. The trial of
 ``1a1a72d`` ran the parts one after another and is not comparable.
 
