@@ -133,8 +133,8 @@ The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs s
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
 passed.
 
-With the machine otherwise idle a trial of ``make -j3 test`` took 13 to 19 minutes. Beside layout or sign-off runs
-it took up to 31 minutes, and 37 minutes beside the detailed route of a cluster trial at 14 threads. The trial of
+With the machine otherwise idle a trial of ``make -j3 test`` took 14 to 19 minutes. Beside layout or sign-off runs
+it took 13 to 31 minutes, and 37 minutes beside the detailed route of a cluster trial at 14 threads. The trial of
 ``1a1a72d`` ran the parts one after another and is not comparable.
 
 The record of cluster-16 notes a CI trial at the lowest priority beside that run without naming its commit or

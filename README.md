@@ -101,6 +101,6 @@ pytest, and `xvfb-run` for `make picture`.
 | `make -j2 signoff ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off (40 files in `build/handoff`), `signoff run` at both levels and the project's checks (4 h 41 min to 6 h 10 min on 15 cores) |
 | `make picture` | Both layout pictures from `build/` |
 
-CI (`.ci/run`) installs its packages and calls `make -j3 test`. From a clean clone it passes in 13 to 19 minutes
+CI (`.ci/run`) installs its packages and calls `make -j3 test`. From a clean clone it passes in 14 to 19 minutes
 on an idle machine of 15 cores, and in up to 37 minutes beside a layout or sign-off run (run record *CI
 trials*).
