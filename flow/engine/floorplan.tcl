@@ -1,10 +1,12 @@
 # Engine outline
 
-# The core holds the synthesized cells with 23% for scan, the clock tree, hold buffers and repair, the taps and
-# the SRAMs at 48%. The 23% is the growth measured after the clock tree (run engine-09).
+# The core holds the synthesized cells with 20% for scan, the clock tree, hold buffers and repair, the taps and
+# the SRAMs at 48%. The 20% is the growth of engine-22 from synthesis to its finished layout (6,044.0 to 7,257.1
+# um2), whose chains in clock tree order need fewer hold buffers than the name order of engine-09, where 23% was
+# measured. engine-22's core, sized with 23%, ended at 47.0%, under the target's lower bound.
 # Taps are one 0.108 x 0.27 um cell every 25 um of row, plus an endcap at each row end and each SRAM edge.
 set target_utilization 0.48
-set growth 1.23
+set growth 1.20
 set aspect [expr {152.0 / 150.0}]
 set tap_area 0.02916
 set row_height 0.27
