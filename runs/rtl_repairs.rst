@@ -355,7 +355,9 @@ The layout check (``make check-layout``) ran after both sign-off runs and failed
 
 engine-22's utilization is under 47% by less than the printed digit. Its cells, taps and SRAMs cover less than
 release 1.2's engine (7,257 against 7,313 um2 of standard cells). Release 1.2's chains were in name order, which
-took 3,080 hold buffers at the clock tree stage in the trial above against 1,666 in tree order. The engine's floorplan was not changed here, and the miss stands in ``signoff/pending``.
+took 3,080 hold buffers at the clock tree stage in the trial above against 1,666 in tree order. The miss stands in ``signoff/pending``. ``879eb78`` sizes the engine's core with the growth measured on engine-22
+(20% from synthesis to the finished layout, against the 23% of engine-09), which puts the same cells at about
+47.6%. No layout with that outline has finished.
 
 The reordering now takes as the tail the first buffer input below which the output port is all that is
 reached, or the port itself, so the logic stays on the flop that drove it. The clock tree stage was run by hand
