@@ -128,6 +128,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 766 s (13 min)
      - the scan shift simulation and layout check of cluster-22
      - *CI trials*
+   * - ``879eb78``
+     - pass, with the engine's new outline (utilization at placement 45.3%)
+     - 809 s (13 min)
+     - engine-23's placement, clock tree and global routing at 12 threads, at ``nice -n 10``
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has

@@ -77,7 +77,8 @@ Open:
   from the clock tree stage.
 * engine-22's utilization is just under the floorplan target (the layout check prints 47.0% against 48 +- 1),
   with less cell area than release 1.2's engine (`signoff/pending`, row `check-layout`). The engine's floorplan
-  now sizes the core with engine-22's measured growth (`879eb78`), and no layout has that outline yet.
+  now sizes the core with engine-22's measured growth (`879eb78`). engine-23, on that outline and with the
+  mended reordering, reached detailed routing and is not finished.
 * The clock-skew targets in `signoff/pending`. Release 1.2 misses them. cluster-22 meets them by the project's
   checks, but is not signed off. Power at TT of the current flow is not measured, since cluster-22's workload run
   on its final netlist fails.
