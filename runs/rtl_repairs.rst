@@ -358,7 +358,7 @@ release 1.2's engine (7,257 against 7,313 um2 of standard cells). Release 1.2's 
 took 3,080 hold buffers at the clock tree stage in the trial above against 1,666 in tree order. The miss stands in ``signoff/pending``. ``879eb78`` sizes the engine's core with the growth measured on engine-22
 (20% from synthesis to the finished layout, against the 23% of engine-09), which puts the same cells at about
 47.6%. No layout with that outline has finished. engine-23 was started from it with the mended reordering at
-the end of this work and reached detailed routing: the floorplan projected 47.9% on a 166.644 x 169.020 um
+the end of this work and was stopped by hand 4 minutes into detailed routing, so that nothing was left running: the floorplan projected 47.9% on a 166.644 x 169.020 um
 core, the clock tree stage inserted 1,696 hold buffers, and global routing ended with no overflow after 17 extra
 iterations, with setup 0.0 ps and hold +12.5 ps against its routes.
 

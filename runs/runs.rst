@@ -551,8 +551,8 @@ sign-off run, which extracts its own parasitics.
      - ``676c548``, the three repairs
      - from synthesis at 12 threads with the flow of ``879eb78`` (the mended scan reordering and the core sized
        with 20% growth, 168.804 x 171.180 um, projected 47.9%); 1,696 hold buffers at the clock tree stage, global
-       route with no overflow after 17 extra iterations; in detailed routing when this row was written, and not
-       finished in this session
+       route with no overflow after 17 extra iterations; stopped by hand 4 minutes into detailed routing, at the end
+       of the session, so that nothing was left running
      - 0.0 (global route)
      - 0.0
      - +12.5 (global route)

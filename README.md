@@ -8,8 +8,9 @@ builder, the output combiner, the register port and the thermal sensor. The targ
 
 <img src="runs/engine_layout.png" width="300" alt="Routed engine"> <img src="runs/cluster_layout.png" width="300" alt="Routed cluster">
 
-The pictures show the routed engine of the RTL at the head (run engine-22) and release 1.2's routed cluster (run
-cluster-16), drawn by `make picture`. The cluster reads each engine as an abstract, drawn as an outline.
+The pictures show the routed engine of the repaired RTL (run engine-22, signed off) and the routed cluster on its
+views (run cluster-22, not signed off), drawn by `make picture`. The cluster reads each engine as an abstract,
+drawn as an outline.
 
 ## Targets and results
 
@@ -78,7 +79,7 @@ Open:
 * engine-22's utilization is just under the floorplan target (the layout check prints 47.0% against 48 +- 1),
   with less cell area than release 1.2's engine (`signoff/pending`, row `check-layout`). The engine's floorplan
   now sizes the core with engine-22's measured growth (`879eb78`). engine-23, on that outline and with the
-  mended reordering, reached detailed routing and is not finished.
+  mended reordering, reached detailed routing and was stopped there, so no layout has either change.
 * The clock-skew targets in `signoff/pending`. Release 1.2 misses them. cluster-22 meets them by the project's
   checks, but is not signed off. Power at TT of the current flow is not measured, since cluster-22's workload run
   on its final netlist fails.
