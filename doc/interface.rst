@@ -328,9 +328,15 @@ Unmapped addresses read 0 and ignore writes. Writes to read-only registers and b
 The ID, STATUS, sensor and alarm registers are in the register domain. The others are in the core domain and
 take longer, because each access crosses to ``clk`` and back. STATUS[0] shows whether the core domain is in
 reset as the register side sees it. A core access that starts while STATUS[0] reads 1 is served normally if
-STATUS[0] falls within 5 ``reg_clk`` cycles. Otherwise, and when the core domain enters reset during the access,
-the access gets the error response, which completes it with ``reg_rdata`` = 0xFFFFFFFF, performs no write and
-sets STATUS.ACCESS_ERROR.
+STATUS[0] falls within 5 ``reg_clk`` cycles. Otherwise it gets the error response, which completes it with
+``reg_rdata`` = 0xFFFFFFFF, performs no write and sets STATUS.ACCESS_ERROR.
+
+When the core domain enters reset during a core access, the access gets the error response, unless the core
+domain has already answered it. That can happen only when ``rst_n`` falls less than 2 ``reg_clk`` cycles plus 5
+``clk`` cycles before ``reg_ack`` rises (25.6 ns with ``reg_clk`` at 10 ns), because ``rst_n`` takes up to 5
+``clk`` cycles to reach the core's in-reset flag and the answer is then already in the acknowledge's two
+synchronizer stages. Such an access completes normally with the value that the register held before the reset,
+and the reset returns the core registers to their reset values afterwards.
 
 Register map
 ============
@@ -523,8 +529,8 @@ accepts a transfer while the logic behind it is in reset. ``seg_ready``, ``seg_s
      - lost without a final write; you restart each stream with a new chunk
      - decoding continues
    * - ``reg_ack``
-     - a core access in flight gets the error response, and one that starts during reset is answered as
-       section Register port describes
+     - a core access in flight or one that starts during reset is answered as section Register port
+       describes
      - 0 during reset; an access in flight ends as section Register port describes, and you lower ``reg_req``
        before the next
    * - core registers

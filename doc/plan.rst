@@ -694,14 +694,15 @@ Core reset alone
 ----------------
 
 Every stream, FIFO pointer, table state, combiner state and core counter is cleared. Chunks in flight are lost
-without a final write. ``seg_ready``, ``seg_space``, ``seg_hdr_space`` and ``wr_valid`` are 0 while the core is
-in reset, and ``seg_space`` and ``seg_hdr_space`` rise for every stream once it ends. The register domain keeps
-its registers. A core access in flight completes with the error response, and STATUS[0] reads 1 until the
-register side sees the core out of reset. The sensor domain is reset after the core reset ends. The register
-side sees the sensor domain down within three ``reg_clk`` cycles of the core reset, and then clears TEMP's valid
-bit and holds ``ot_alarm`` at 0. Both stay so until the sensor domain is up again, 72 ``clk`` cycles after the
-core reset ends and one synchronizer later, when the settings are sent again. Codes are captured once they
-have arrived, and only while SNS_CTRL.EN is 1, so TEMP[16] stays 0 after a core reset made with EN low.
+without a final write. ``seg_ready``, ``seg_space``, ``seg_hdr_space`` and ``wr_valid`` are 0 while the core is in
+reset, and ``seg_space`` and ``seg_hdr_space`` rise for every stream once it ends. The register domain keeps its
+registers. A core access in flight ends as the interface specification describes in section Register port, and
+STATUS[0] reads 1 until the register side sees the core out of reset. The sensor domain is reset after the core
+reset ends. The register side sees the sensor domain down within three ``reg_clk`` cycles of the core reset, and
+then clears TEMP's valid bit and holds ``ot_alarm`` at 0. Both stay so until the sensor domain is up again, 72
+``clk`` cycles after the core reset ends and one synchronizer later, when the settings are sent again. Codes are
+captured once they have arrived, and only while SNS_CTRL.EN is 1, so TEMP[16] stays 0 after a core reset made with
+EN low.
 
 Register reset alone
 --------------------
