@@ -35,51 +35,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
-# Give the registers that the engines' outputs reach the hold allowance of the engines' views
-# The fast view of the engine gives its output arcs about 30 ps more than its netlist does in flat timing. On
-# cluster-22, u_engine1's out_data[31] read 259.9 ps from clk in the view against 232.5 ps flat, and hold into
-# the lane register 31.1 ps against -0.3 ps flat, with 31 to 35 ps between the two on the ten worst paths. The
-# registers behind those paths take that much more hold uncertainty in this session, so the repair below gives
-# them the ECO's margin in flat timing too.
-set boundary_hold_allowance 35
-set sdc_channel [open $sdc_file]
-if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} [read $sdc_channel] -> hold_uncertainty]} {
-  error "drv: $sdc_file sets no hold uncertainty on all clocks"
-}
-close $sdc_channel
-set engines [get_cells -quiet -filter "ref_name == bsd_engine" *]
-set boundary_clock_pins {}
-if {[llength $engines]} {
-  set_false_path -hold -to [get_clocks sns_clk]
-  set engine_outputs [get_pins -of_objects $engines -filter "direction == output"]
-  set paths [find_timing_paths -from $engine_outputs -path_delay min -scenes fast \
-    -slack_max [expr {$hold_margin + $boundary_hold_allowance}] -group_path_count 1000000 -endpoint_path_count 1]
-  set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
-  set probe ""
-  foreach endpoint $endpoints {
-    set cell [get_cells -quiet -of_objects [get_pins -quiet $endpoint]]
-    if {![llength $cell]} continue
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {![llength $clock_pin]} continue
-    lappend boundary_clock_pins {*}$clock_pin
-    if {$probe eq ""} {
-      set probe $endpoint
-    }
-  }
-  puts "flow: [llength $endpoints] endpoints behind the engines' outputs under\
-    [expr {$hold_margin + $boundary_hold_allowance}] ps of hold at FF, [llength $boundary_clock_pins] register clock pins"
-}
-if {[llength $boundary_clock_pins]} {
-  set slack_before [get_property [get_pins $probe] slack_min]
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $boundary_hold_allowance}] $boundary_clock_pins
-  set slack_after [get_property [get_pins $probe] slack_min]
-  puts "flow: hold at $probe [format %.2f $slack_before] ps, [format %.2f $slack_after] ps with the allowance"
-  if {abs($slack_before - $slack_after - $boundary_hold_allowance) > 0.5} {
-    error "drv: the clock pin uncertainty moved hold at $probe by [format %.2f [expr {$slack_before - $slack_after}]] ps,\
-      not by $boundary_hold_allowance ps"
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
-}
+# Repair hold on the extracted wires with the ECO's margin
+# With both corners loaded, sns_clk takes the slow latency up to its divider at the fast corner too, so hold into
+# its registers is left out here, as in the ECO stage. The hold ECO repaired it at the fast corner alone.
+set_false_path -hold -to [get_clocks sns_clk]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 
 # Legalize the new and resized cells alone
 set locked {}

@@ -275,3 +275,134 @@ proc write_clock_tree_arcs {lib_file clock_name corner stage} {
   puts "liberty_clock_arcs: replaced $replaced clock tree groups of $clock_name in [file tail $lib_file]\
     ([join $values {, }])"
 }
+
+# Earliest or latest arrival at a pin from one edge of a clock, as the timer sees it now
+proc launch_arrival {pin clock_name clock_edge rise_fall min_max} {
+  set clock [get_clocks $clock_name]
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $rise_fall $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> path_clock path_edge]} continue
+    if {$path_clock ne $clock_name || $path_edge ne $clock_edge} continue
+    set time [expr {[$path arrival] - [$clock time [dict get {^ rise v fall} $clock_edge]]}]
+    if {$arrival eq "" || ($min_max eq "min" ? $time < $arrival : $time > $arrival)} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui $arrival]
+}
+
+# Value of a one-dimensional table at a load, straight between its two nearest points
+proc table_value {axis values load} {
+  set last [expr {[llength $axis] - 1}]
+  set upper 1
+  while {$upper < $last && [lindex $axis $upper] < $load} {
+    incr upper
+  }
+  set x0 [lindex $axis [expr {$upper - 1}]]
+  set x1 [lindex $axis $upper]
+  set y0 [lindex $values [expr {$upper - 1}]]
+  set y1 [lindex $values $upper]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Give the clocked output arcs of a view the earliest arrival at each port
+# write_timing_model builds every clock-to-output arc from the latest arrival without derates, and one view holds
+# one value for both checks. The fast view serves hold at the level above, so its arcs are moved down to the
+# earliest arrival. The session times them as write_timing_model did, without derates, and stops unless the latest
+# arrival that it measures matches the view's arc at the port's own load.
+proc write_early_output_arcs {lib_file} {
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set port_pins [dict create]
+  foreach port [all_outputs] {
+    dict set port_pins [get_full_name $port] [sta::get_port_pin $port]
+  }
+
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\n\s*time_unit\s*:\s*"1ps"\s*;} $text]} {
+    error "liberty_clock_arcs: $lib_file does not give its times in 1ps"
+  }
+
+  # Collect the clocked arcs of every output pin
+  set edits {}
+  set shifts {}
+  set faults {}
+  foreach {whole name_range} [regexp -all -indices -inline {\n\s*pin\("?([^")]+)"?\)\s*\{} $text] {
+    set name [string range $text {*}$name_range]
+    if {![dict exists $port_pins $name]} continue
+    set open [lindex $whole 1]
+    set close [group_end $text $open]
+    set group [string range $text $open $close]
+    if {![regexp {capacitance\s*:\s*([-0-9.eE+]+)\s*;} $group -> load]} {
+      lappend faults "$name has no capacitance"
+      continue
+    }
+    foreach timing [regexp -all -indices -inline {\n[ \t]*timing[ \t]*\([ \t]*\)[ \t]*\{} $group] {
+      set start [expr {$open + [lindex $timing 1]}]
+      set end [group_end $text $start]
+      set arc [string range $text $start $end]
+      if {![regexp {timing_type\s*:\s*(rising|falling)_edge\s*;} $arc -> kind]} continue
+      if {![regexp {related_pin\s*:\s*"([^"]+)"} $arc -> clock_name]} {
+        lappend faults "$name has a $kind arc without a related pin"
+        continue
+      }
+      set clock_edge [dict get {rising ^ falling v} $kind]
+      foreach rise_fall {rise fall} {
+        set table "cell_$rise_fall\\(\\w+\\)\\s*\\\{\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\);"
+        if {![regexp -indices $table $arc -> axis_range values_range]} {
+          lappend faults "$name has no cell_$rise_fall table from $clock_name"
+          continue
+        }
+        set axis [split [string map {" " ""} [string range $arc {*}$axis_range]] ,]
+        set values [split [string map {" " ""} [string range $arc {*}$values_range]] ,]
+        set pin [dict get $port_pins $name]
+        set latest [launch_arrival $pin $clock_name $clock_edge $rise_fall max]
+        set earliest [launch_arrival $pin $clock_name $clock_edge $rise_fall min]
+        if {$latest eq "" || $earliest eq ""} {
+          lappend faults "$name $rise_fall has no arrival from $clock_name"
+          continue
+        }
+        set view_value [table_value $axis $values $load]
+        if {abs($view_value - $latest) > 1.0} {
+          lappend faults [format "%s %s: the view gives %.2f ps and the session %.2f ps" $name $rise_fall \
+            $view_value $latest]
+          continue
+        }
+        set shift [expr {$earliest - $latest}]
+        set moved [join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]
+        lappend edits [list [expr {$start + [lindex $values_range 0]}] [expr {$start + [lindex $values_range 1]}] \
+          $moved]
+        lappend shifts [list $shift "$name $rise_fall"]
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "liberty_clock_arcs: [llength $faults] clocked output arcs of [file tail $lib_file] cannot be moved:\
+      [join [lrange $faults 0 9] {, }]"
+  }
+  if {![llength $edits]} {
+    error "liberty_clock_arcs: [file tail $lib_file] has no clocked output arc"
+  }
+
+  # Write the moved tables, from the end of the text
+  foreach edit [lsort -integer -decreasing -index 0 $edits] {
+    lassign $edit first last moved
+    set text [string replace $text $first $last $moved]
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel $text
+  close $channel
+  set shifts [lsort -real -index 0 $shifts]
+  puts [format "liberty_clock_arcs: moved %d clocked output tables of %s to the earliest arrival,\
+    by %.1f ps (%s) to %.1f ps (%s)" [llength $edits] [file tail $lib_file] {*}[lindex $shifts 0] \
+    {*}[lindex $shifts end]]
+}

@@ -37,16 +37,19 @@ if {!$routed} {
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built [expr {$stage ne "place"}]
 
-# Leave out the input port loads
-# The constraints load each input with 10 fF for the wire outside the level. write_timing_model adds that load to
+# Leave out the port loads
+# The constraints load each port with 10 fF for the wire outside the level. write_timing_model adds that load to
 # the input pin's capacitance, and set_load 0 afterwards does not take it back, so every engine pin carried 10 fF
-# too much in the cluster (10.8 fF against 0.8 fF at ctl_abort[1]). The level above has its own wires, so this
-# session reads a copy of the constraints without that line.
+# too much in the cluster (10.8 fF against 0.8 fF at ctl_abort[1]). At an output it stays in the arrival that each
+# clock-to-output arc starts from, under the load that the level above adds, which made out_data[48] 28 ps long at
+# FF. The level above has its own wires, so this session reads a copy of the constraints without those lines.
 set sdc_channel [open constraints/bsd_$level.sdc]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
-if {[regsub -all -line {^set_load \S+ \[all_inputs\]$} $sdc_text {} sdc_text] != 1} {
-  error "views: constraints/bsd_$level.sdc has no single input load line to leave out"
+foreach ports {all_inputs all_outputs} {
+  if {[regsub -all -line "^set_load \\S+ \\\[$ports\\\]\$" $sdc_text {} sdc_text] != 1} {
+    error "views: constraints/bsd_$level.sdc has no single $ports load line to leave out"
+  }
 }
 set sdc_channel [file tempfile view_sdc bsd_${level}_view.sdc]
 puts -nonewline $sdc_channel $sdc_text
@@ -81,6 +84,17 @@ if {$::clock_tree_built} {
   try {
     write_clock_tree_arcs $view_lib clk $corner $stage
     check_clock_tree_arcs $view_lib clk
+  } on error {message} {
+    file delete $view_lib
+    error $message
+  }
+}
+
+# Move the fast view's clock-to-output arcs to the earliest arrival
+# That view serves hold above this level. The step clears the derates and output loads, so it comes last.
+if {$corner eq "ff"} {
+  try {
+    write_early_output_arcs $view_lib
   } on error {message} {
     file delete $view_lib
     error $message
