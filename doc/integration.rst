@@ -20,9 +20,11 @@ builds both levels to GDS from a clean checkout and collects the views in ``buil
 ``build/handoff/bsd_engine`` and ``build/handoff/thermal_sensor``, with the flat timing reports in
 ``build/handoff/flat_timing``. You must name the runs that made the two layouts, because the manifest records
 them. The Liberty views are written one corner to a session, from the routed layout with extracted parasitics and
-from constraints without port drivers or input loads, because ``write_timing_model`` would otherwise fold the
-driver into every arc and the 10 fF input load into every input pin's capacitance. The SDC of each mode is written
-from the full constraints, drivers included, with every clock propagated.
+from constraints without port drivers or port loads, because ``write_timing_model`` would otherwise fold the
+driver into every arc, the 10 fF input load into every input pin's capacitance and the 10 fF output load into
+every clock-to-output arc. A view holds one clock-to-output arc for both checks, so the fast view's arcs give the
+earliest arrival at each output, for hold, and the slow and typical views' the latest, for setup. The SDC of each
+mode is written from the full constraints, drivers included, with every clock propagated.
 
 ``write_timing_model`` also sets the derates aside, so a view's setup and hold constraints carry no on-chip
 variation of the paths inside the level. The cluster scales the engine views' hold constraints by 1.10 for this
@@ -659,6 +661,9 @@ are the ones that you should plan around.
 * The engine's timing views carry no derates. The cluster scales their hold constraints by 1.10, which covers an
   input path up to a third of the engine's latency, and leaves the setup constraints as written. Views written before
   commit ``0e0b563`` also added the constraints' 10 fF input load to every engine pin and must not be used.
+* Views written before commit ``768dc5d`` carried the 10 fF output load in every clock-to-output arc, and the fast
+  view gave the latest arrival. The engine's fast view then read its outputs about 30 ps later than flat timing
+  does, which hid hold misses at the cluster. They must not be used.
 * Up to and including cluster-12, the engine's timing views were written without the extracted wires read back
   and read its clock latency 73 ps short at SS. Views from before commit ``1ca0d7a`` must not be used.
 * Every timing figure rests on the typical-only SRAM views, so it is an estimate.

@@ -1247,7 +1247,9 @@ in the view is therefore L - d + h, with L the engine's clock latency to the flo
 and h the flop's hold time, while the derated engine needs 0.05 (L + d) more. The cluster scales the engine
 views' hold constraints by 1.10, which adds 0.10 (L - d + h) and so covers every pin with d below L / 3, 66 ps at
 FF, where L is about 198 ps. A longer input path leaves its pin that much more slack. The setup constraints are
-not scaled, because the boundary keeps more than 150 ps of setup slack.
+not scaled, because the boundary keeps more than 150 ps of setup slack. The clock-to-output arcs are delays, so
+the cluster's own 5% derates apply to them. The fast view gives the earliest arrival at each output and the slow
+view the latest, so each corner's view serves the check that binds there.
 
 Power and IR drop
 -----------------
