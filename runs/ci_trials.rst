@@ -133,6 +133,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 809 s (13 min)
      - engine-23's placement, clock tree and global routing at 12 threads, at ``nice -n 10``
      - *CI trials*
+   * - ``dcadb56``
+     - pass, with the placed engine's fast view moved to the earliest arrival (182 arcs, by -1.0 to -4.6 ps)
+     - 1,189 s (20 min)
+     - engine-23's detailed route at 12 threads, at ``nice -n 10``
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
