@@ -375,3 +375,109 @@ with the new script on cluster-22's placement (4 threads), and the gate's input 
 No other connection of that trial was compared with the placed database, and no equivalence check ran on it.
 The change alters an input of the clock tree stage at both levels, so the next layout runs both levels again
 from that stage. Neither level has been laid out with it.
+
+engine-23: the new outline and the mended reordering
+----------------------------------------------------
+
+engine-23 went on from its own global route (flow of ``879eb78``, 12 threads) in the clone that had run it, so
+its stages up to global routing were taken as they stood::
+
+   make layout-engine ENGINE_THREADS=12
+
+Detailed routing ended with no violation in 29 minutes. The ECO repaired slew on 29 nets (26 buffers) and hold
+at 242 endpoints (254 buffers), routed every signal net again from a full global route, repaired 22 more slew
+misses against those routes (40 buffers on 21 nets) and routed in detail with no violation. On the ECO's
+extraction the ``vt`` stage found setup already above its 15 ps threshold and lowered no cell::
+
+   vt: 51800 cells, worst setup 56.07 ps at SS, worst hold 6.02 ps at FF, setup margin 30 ps
+   vt: SLVT to LVT, 9385 of 9385 tried, 9142 swapped, 243 undone
+   worst setup at SS (ps)              56.07        31.43
+   worst hold at FF (ps)                6.02        14.00
+   SLVT share                         18.54%        0.90%
+   leakage at SS (mW)                 1.6479       1.0211
+
+The engine's sign-off run in ``make -j2 signoff ENGINE_THREADS=12 SIGNOFF_CORES=10 ENGINE_RUN=engine-23
+CLUSTER_RUN=cluster-23`` passed every check but ``record``, whose wire length was engine-22's::
+
+   fail wire_length_um: 5.1749e+05, recorded as 5.3108e+05 (within 1.06e+04)
+   SIGNOFF FAIL bsd_engine (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The run was repeated with ``--record`` on the same files (``signoff run signoff/bsd_engine.toml -j 6
+--record``)::
+
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsd_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: The engine at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - engine-22
+     - engine-23
+   * - Die (um)
+     - 169.992 x 172.260
+     - 168.804 x 171.180
+   * - Standard cell area (um2)
+     - 7,257
+     - 7,141
+   * - Utilization (sign-off's figure)
+     -
+     - 47.17%
+   * - Wire (um)
+     - 531,084
+     - 517,492
+   * - Setup at SS
+     - +22.8 ps
+     - +31.4 ps
+   * - Hold at FF
+     - +11.5 ps
+     - +14.0 ps
+   * - Power at TT on the workload
+     - 42.9 mW
+     - 42.8 mW
+   * - Static drop
+     - 0.326%
+     - 0.349%
+
+Engine views against flat timing
+--------------------------------
+
+On cluster-22 the engine's fast view read the clock-to-output arcs about 30 ps longer than flat timing of the
+same netlists, which hid hold misses at the boundary until the flat check. Two causes were found on engine-22's
+finished database, in a session set up as the views' session:
+
+* ``write_timing_model`` kept the constraints' 10 fF output load (``set_load 10 [all_outputs]``) in the arrival
+  that each clock-to-output arc starts from, and the cluster adds its own load on top. ``out_data[48]``'s
+  inverter drove 10.22 fF in that session against 1.4 fF in the flat netlist (33.1 against 10.5 ps).
+* ``write_timing_model`` builds every clock-to-output arc from the latest arrival, and a view holds one value for
+  both checks. For ``out_data[48]`` the earliest and latest arrivals differ by 9.4 ps at FF.
+
+``768dc5d`` leaves the output load line out of the views' constraints, as the input load line already was, and
+moves the fast view's clock-to-output tables to the earliest arrival, measured without derates as
+``write_timing_model`` measures them. The step stops unless the latest arrival that it measures equals the view's
+arc at the port's own load within 1 ps. Fed the slow view in a fast session, it stopped on all 182 arcs::
+
+   liberty_clock_arcs: 182 clocked output arcs of bad_ss.lib cannot be moved: out_error rise: the view gives 510.69 ps and the session 291.04 ps, ...
+
+.. list-table:: ``out_data[48]`` falling at FF, from the engine's ``clk`` pin
+   :header-rows: 1
+
+   * - Source
+     - Arc at about 1.2 fF
+     - With the cluster's 5% early derate
+   * - Fast view of engine-22, before ``768dc5d``
+     - 283.0 ps
+     - 268.9 ps
+   * - Fast view of engine-22, after
+     - 245.6 ps
+     - 233.3 ps
+   * - Flat timing of cluster-22 (``u_engine3``)
+     -
+     - 237.7 ps
+
+The view now reads 4 ps earlier than flat timing, which errs toward hold. The ``drv`` stage's 35 ps hold
+allowance on the registers behind the engines' outputs stood in for this error and is removed. The stage still
+repairs slew, and hold with the ECO's 10 ps margin, on the extracted wires. engine-23's views are the first with
+the change::
+
+   liberty_clock_arcs: moved 182 clocked output tables of bsd_engine_ff.lib to the earliest arrival, by -11.7 ps (scan_out[3] fall) to -7.2 ps (bs_credit[0] rise)

@@ -551,13 +551,14 @@ sign-off run, which extracts its own parasitics.
      - ``676c548``, the three repairs
      - from synthesis at 12 threads with the flow of ``879eb78`` (the mended scan reordering and the core sized
        with 20% growth, 168.804 x 171.180 um, projected 47.9%); 1,696 hold buffers at the clock tree stage, global
-       route with no overflow after 17 extra iterations; stopped by hand 4 minutes into detailed routing, at the end
-       of the session, so that nothing was left running
-     - 0.0 (global route)
-     - 0.0
-     - +12.5 (global route)
+       route with no overflow after 17 extra iterations; stopped 4 minutes into detailed routing and continued
+       from its global route in the same clone; ECO with 254 hold buffers and 66 slew buffers; GDS; sign-off run
+       SIGNOFF FAIL on ``record`` alone (engine-22's wire length), then SIGNOFF PASS with ``--record``
+     - +31.4 (sign-off)
+     - 0.0 (sign-off)
+     - +14.0 (sign-off)
      - 0
-     -
-     -
-     -
+     - 0
+     - 13285
+     - 47%
      - rtl_repairs.rst

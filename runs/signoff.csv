@@ -14,15 +14,15 @@ bsd_cluster,synth_cells,53156
 bsd_cluster,timed_endpoints,82328
 bsd_cluster,wire_length_um,451545
 bsd_engine,bench_symbols_per_cycle,3.381
-bsd_engine,cell_area_um2,7257.06
-bsd_engine,core_area_um2,28529.9
-bsd_engine,die_area_um2,29264.2
+bsd_engine,cell_area_um2,7141.25
+bsd_engine,core_area_um2,28166.2
+bsd_engine,die_area_um2,28895.9
 bsd_engine,excepted_endpoints,0
 bsd_engine,exceptions,4
-bsd_engine,hold_slack_ns,0.011547
+bsd_engine,hold_slack_ns,0.013997
 bsd_engine,period_ns,1.111
-bsd_engine,power_mw,42.8588
-bsd_engine,setup_slack_ns,0.022784
+bsd_engine,power_mw,42.8086
+bsd_engine,setup_slack_ns,0.031427
 bsd_engine,synth_cells,46499
 bsd_engine,timed_endpoints,38200
-bsd_engine,wire_length_um,531084
+bsd_engine,wire_length_um,517492
