@@ -43,9 +43,10 @@ ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 # Stage scripts, in flow order
 # Ahead of its ECO, the cluster repairs hold at the fast corner alone, for the registers of its divided clock.
 # After the threshold voltage stage, the cluster repairs slew on the ECO's extracted wires, where a register
-# port output read 354 ps against the limit of 320 ps on cluster-22.
-STAGES := floorplan macros pins pdn scan_replace place cts groute droute eco_hold eco vt drv finish
-STAGES_engine := $(filter-out eco_hold drv,$(STAGES))
+# port output read 354 ps against the limit of 320 ps on cluster-22, and then on its own routes with the vias'
+# resistance, by threshold voltage alone.
+STAGES := floorplan macros pins pdn scan_replace place cts groute droute eco_hold eco vt drv slew finish
+STAGES_engine := $(filter-out eco_hold drv slew,$(STAGES))
 STAGES_cluster := $(STAGES)
 previous_floorplan := 1_synth.v
 previous_macros := floorplan.odb
@@ -62,7 +63,8 @@ previous_eco_hold := droute.odb
 previous_vt := eco.odb
 previous_drv := vt.odb
 previous_finish := vt.odb
-previous_finish_cluster := drv.odb
+previous_slew := drv.odb
+previous_finish_cluster := slew.odb
 
 # Script of each stage, where a level runs its own
 # The cluster's ECO starts from its hold ECO and leaves the divided clock's hold to it.
@@ -90,6 +92,7 @@ STAGE_INPUTS = $(PROJECT_ROOT)/flow/scripts/$(call stage_script,$(1),$(2)).tcl $
   $(if $(filter eco_hold,$(2)),$(BUILD)/$(1)/droute.spef $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
   $(if $(filter vt,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/scripts/parasitics.tcl) \
   $(if $(filter drv,$(2)),$(BUILD)/$(1)/eco.spef $(PROJECT_ROOT)/flow/$(1)/groute.tcl $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
+  $(if $(filter slew,$(2)),$(PROJECT_ROOT)/flow/scripts/parasitics.tcl $(PROJECT_ROOT)/flow/$(1)/eco.tcl) \
   $(if $(and $(filter cts,$(2)),$(REPAIR_MODES_$(1))),$(PROJECT_ROOT)/flow/scripts/modes.tcl)
 
 # Write a stamp from the content of its inputs, and touch it only when that content changes
