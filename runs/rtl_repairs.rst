@@ -481,3 +481,70 @@ repairs slew, and hold with the ECO's 10 ps margin, on the extracted wires. engi
 the change::
 
    liberty_clock_arcs: moved 182 clocked output tables of bsd_engine_ff.lib to the earliest arrival, by -11.7 ps (scan_out[3] fall) to -7.2 ps (bs_credit[0] rise)
+
+cluster-23: on engine-23's views
+--------------------------------
+
+The same ``make -j2 signoff`` laid the cluster out from synthesis on engine-23's views (flow of ``dcadb56``, 14
+threads), with the mended reordering and the new fast view:
+
+.. list-table:: cluster-23 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree
+     - 2,414 hold buffers; engines' registers -9.6 ps from the spine's mean at SS; chains 16 to 18 reordered with
+       11 buffers taken off, every one leading to its port alone
+   * - global route
+     - no overflow after 4 extra iterations, 3 hold buffers
+   * - detailed route
+     - no violation, 42 min
+   * - hold ECO and ECO
+     - 8 hold buffers at FF alone; 20 new or resized cells; detailed route with no violation, 40 min
+   * - ``vt``
+     - setup +33.9 ps before and +30.4 ps after at SS, SLVT 21.5% to 3.3%, leakage at SS 1.78 to 0.94 mW
+   * - ``drv``
+     - 3 pins over the slew limit on the ECO's extraction (8 buffers, 4 cells resized), no hold endpoint under the
+       10 ps margin, every net routed again with no violation, 40 min
+
+The project's checks on this layout, from the same ``make``::
+
+   flat_timing: setup at slow: WNS 22.9 ps, TNS 0.0 ps
+   flat_timing: hold at slow: WNS 37.8 ps, TNS 0.0 ps
+   flat_timing: hold at fast: WNS 5.3 ps, TNS 0.0 ps
+   FLAT TIMING PASS
+   CLOCK SKEW PASS
+   cell_counts: MISS  cluster hold buffers 3116, at most 3028 (half of release 1.2's 6057)
+   SCAN SHIFT PASS
+
+Across the engine boundaries flat hold at FF is now +25.3 ps (``u_engine0``'s ``out_valid`` into the lane
+register), where cluster-22 had +9.1 ps with the ``drv`` allowance. The worst hold at FF, +5.3 ps, is the shift
+path from ``scan_in[16]`` into the sensor interface. The engines' registers sit -4.9 to +3.9 ps from the spine's
+mean at SS and 8.8 ps apart. The cluster holds 3,116 hold buffers against cluster-22's 2,511, 88 over the
+clock-skew row's bound of half of release 1.2's count. Where the extra buffers sit was not traced. The row
+stays in ``signoff/pending`` with these figures.
+
+The cluster's sign-off run found one pin over the slew limit at SS, in all three modes::
+
+   fail slew/func/SS: 1 pins over; worst output4419/A 0.3364 ns (at most 0.32)
+
+``output4419`` buffers the ``ot_alarm`` port, and ``place1440`` (``BUFx2_ASAP7_75t_R``) drives it over a
+28.5 fF net from the register block. ``drv`` had repaired slew on the ECO's extraction, and every extraction of
+the flow leaves the vias without resistance: the technology LEF gives the cut layers none (V1 to V8 read 0.0 in
+the database), while the sign-off extraction sets them. That run also failed on the six ``bsd_cluster`` rows of
+``signoff/pending``, since gate-level simulation now passes under them, so the rows were removed and the run
+was stopped.
+
+``e027b7a`` adds a cluster stage, ``slew``, after ``drv``. It extracts ``drv``'s database in a session of its own
+with the cut resistances of the platform's ``setRC.tcl``, gives the driver of each net over its limit its SLVT
+twin, which has the same footprint and pins, and stops unless every pin is then inside its limit and hold keeps
+the ECO's margin. On cluster-23 it read the same pin as sign-off and mended it without a new route::
+
+   flow: extracting drv with 8 via resistances from setRC.tcl
+   output4419/A                          320.00  336.38  -16.38 (VIOLATED)
+   flow: output4419/A driven by place1440, BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_SL
+   flow: 0 pins over their slew limit, worst hold 9.77 ps
+
+The other stages still time against extractions without via resistance. How far that moves their slack
+was not measured.
