@@ -548,3 +548,44 @@ the ECO's margin. On cluster-23 it read the same pin as sign-off and mended it w
 
 The other stages still time against extractions without via resistance. How far that moves their slack
 was not measured.
+
+After the ``slew`` stage the cluster was finished and handed off again (``make handoff ENGINE_RUN=engine-23
+CLUSTER_RUN=cluster-23``), and signed off with its figures recorded (``signoff run signoff/bsd_cluster.toml -j
+10 --record``)::
+
+   PASS  electrical   37 of 37 items passed, 410 s
+   PASS  slack        108 of 108 items passed, 419 s
+   PASS  ir           3 of 3 items passed, 1254 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsd_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's checks ran again on the finished layout (``make signoff-checks`` and ``make check-layout``). Flat
+timing read the same figures as before the stage, the scan shift simulation passed, and the layout check passed
+with the drop of both levels::
+
+   check_layout: pass  engine utilization 47.2% (48 +- 1)
+   check_layout: pass  static drop of both levels 1.555% (engine 0.349% and cluster 1.206%, at most 2%)
+   check_layout: PASS
+
+.. list-table:: The cluster at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - cluster-23
+   * - Setup at SS
+     - +25.5 ps
+   * - Hold at FF
+     - +4.8 ps in func, +5.8 ps in shift and capture
+   * - Port skew, clock slew
+     - 61.4 ps, 44.8 ps
+   * - Standard cell area
+     - 9,569 um2
+   * - Wire
+     - 454,272 um
+   * - Power at TT on the workload
+     - 188.3 mW
+   * - Static drop
+     - VDD 0.70%, VSS 1.21%, VDD_SNS 0.16%
+
+The ``signoff/pending`` rows ``check-layout`` and the six ``bsd_cluster`` rows are removed. The clock-skew row
+stays, with cluster-23's 3,116 hold buffers against its bound of 3,028.

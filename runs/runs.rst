@@ -562,3 +562,18 @@ sign-off run, which extracts its own parasitics.
      - 13285
      - 47%
      - rtl_repairs.rst
+   * - cluster-23
+     - ``676c548``, the three repairs
+     - from synthesis on engine-23's views at 14 threads (flow of ``dcadb56``: views with the earliest
+       clock-to-output arcs at FF, ``drv`` without the hold allowance) to GDS; FLAT TIMING PASS at SS and FF; its
+       first sign-off run failed one slew pin (output4419/A, 336.4 ps at SS) and the six stale ``bsd_cluster``
+       rows of ``signoff/pending``; the ``slew`` stage of ``e027b7a`` gave the pin's driver its SLVT twin; GDS;
+       SIGNOFF PASS with ``--record`` (28 checks); 3,116 hold buffers, over the clock-skew row's 3,028
+     - +25.5 (sign-off)
+     - 0.0 (sign-off)
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 126049
+     - 86%
+     - rtl_repairs.rst

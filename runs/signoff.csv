@@ -1,18 +1,18 @@
 name,figure,value
 bsd_cluster,bench_symbols_per_cycle,3.381
-bsd_cluster,cell_area_um2,9930.83
-bsd_cluster,core_area_um2,149012
-bsd_cluster,die_area_um2,149919
+bsd_cluster,cell_area_um2,9569.03
+bsd_cluster,core_area_um2,147267
+bsd_cluster,die_area_um2,148169
 bsd_cluster,excepted_endpoints,830
 bsd_cluster,exceptions,13
-bsd_cluster,hold_slack_ns,0.003566
+bsd_cluster,hold_slack_ns,0.004825
 bsd_cluster,max_delays_ns,11.111
 bsd_cluster,period_ns,1.111
-bsd_cluster,power_mw,190.873
-bsd_cluster,setup_slack_ns,0.02119
-bsd_cluster,synth_cells,53156
+bsd_cluster,power_mw,188.289
+bsd_cluster,setup_slack_ns,0.025526
+bsd_cluster,synth_cells,53055
 bsd_cluster,timed_endpoints,82328
-bsd_cluster,wire_length_um,451545
+bsd_cluster,wire_length_um,454272
 bsd_engine,bench_symbols_per_cycle,3.381
 bsd_engine,cell_area_um2,7141.25
 bsd_engine,core_area_um2,28166.2
