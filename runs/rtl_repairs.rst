@@ -589,3 +589,11 @@ with the drop of both levels::
 
 The ``signoff/pending`` rows ``check-layout`` and the six ``bsd_cluster`` rows are removed. The clock-skew row
 stays, with cluster-23's 3,116 hold buffers against its bound of 3,028.
+
+Each level was then signed off once more on the same files with the recorded figures compared, each run with
+its own output folder (``--out``)::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS bsd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bsd_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

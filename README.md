@@ -32,7 +32,7 @@ engine-23 and cluster-23. Sign-off uses extracted parasitics, 5% derates, 30 ps 
 | Global-route overflow | none | 0 at both levels | engine-23, cluster-23 |
 | Detailed-route violations | none | 0 at both levels after every detailed route, DRC 0 at sign-off | engine-23, cluster-23 |
 | Static IR drop | engine 0.5%, cluster grid 1.5%, both levels 2% | engine 0.35%, cluster VDD 0.70%, VSS 1.21%, VDD_SNS 0.16%, both levels 1.555% | engine-23, cluster-23 |
-| Sign-off | SIGNOFF PASS | engine 27 checks, cluster 28, each in a run that recorded its figures | engine-23, cluster-23 |
+| Sign-off | SIGNOFF PASS | engine 28 checks, cluster 29, each with its recorded figures compared | engine-23, cluster-23 |
 | Flat timing | no miss | setup +22.9 ps at SS, hold +37.8 ps at SS and +5.3 ps at FF, +25.3 ps across the engine boundaries at FF | engine-23, cluster-23 |
 | Power | | engine 42.8 mW, cluster 188.3 mW on the workload at TT | engine-23, cluster-23 |
 | Capture check | sensor domain holds through at-speed capture | holds through 8 at-speed trials, clocked by every slow and shift pulse | CI trial of `dcadb56` |
@@ -68,8 +68,6 @@ against flat timing).
 
 Open:
 
-* Each level's sign-off run wrote `runs/signoff.csv` (`--record`), so its `record` check compared nothing. The
-  engine's run inside `make signoff` before it failed `record` alone, on engine-22's wire length.
 * The clock-skew targets in `signoff/pending`. cluster-23 meets three of them (engines -4.9 to +3.9 ps from the
   spine's mean at SS and 8.8 ps apart), but holds 3,116 hold buffers against the bound of 3,028.
 * The flow's own extractions leave the vias without resistance, since the technology LEF gives the cut layers
