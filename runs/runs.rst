@@ -554,6 +554,7 @@ sign-off run, which extracts its own parasitics.
        route with no overflow after 17 extra iterations; stopped 4 minutes into detailed routing and continued
        from its global route in the same clone; ECO with 254 hold buffers and 66 slew buffers; GDS; sign-off run
        SIGNOFF FAIL on ``record`` alone (engine-22's wire length), then SIGNOFF PASS with ``--record``
+       and SIGNOFF PASS with the record compared (28 checks)
      - +31.4 (sign-off)
      - 0.0 (sign-off)
      - +14.0 (sign-off)
@@ -568,7 +569,8 @@ sign-off run, which extracts its own parasitics.
        clock-to-output arcs at FF, ``drv`` without the hold allowance) to GDS; FLAT TIMING PASS at SS and FF; its
        first sign-off run failed one slew pin (output4419/A, 336.4 ps at SS) and the six stale ``bsd_cluster``
        rows of ``signoff/pending``; the ``slew`` stage of ``e027b7a`` gave the pin's driver its SLVT twin; GDS;
-       SIGNOFF PASS with ``--record`` (28 checks); 3,116 hold buffers, over the clock-skew row's 3,028
+       SIGNOFF PASS with ``--record`` (28 checks) and with the record compared (29 checks); 3,116 hold buffers,
+       over the clock-skew row's 3,028
      - +25.5 (sign-off)
      - 0.0 (sign-off)
      - +4.8 (sign-off)
