@@ -73,7 +73,7 @@ Open:
 * The flow's own extractions leave the vias without resistance, since the technology LEF gives the cut layers
   none. Only the cluster's `slew` stage sets them, so the other stages read slew and slack on lighter wires than
   sign-off does.
-* The release has not been rebuilt from a clean clone in one `make signoff`: engine-23 went on from its own
+* The head has not been rebuilt from a clean clone in one `make signoff`: engine-23 went on from its own
   global route, and cluster-23's `slew` stage was added after its first sign-off run.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
