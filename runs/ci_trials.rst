@@ -143,6 +143,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 873 s (15 min)
      - cluster-23's finish, views and sign-off at 10 cores, at ``nice -n 10``
      - *CI trials*
+   * - ``1122093``
+     - pass
+     - 833 s (14 min)
+     - nothing
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
