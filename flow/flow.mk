@@ -7,8 +7,8 @@ OPENROAD ?= openroad
 
 # Threads of each level's sessions
 # Placement and routing repeat exactly only at the same thread count, so each level keeps the count of its
-# recorded runs (engine-16 at 8, cluster-14 on at 14).
-ENGINE_THREADS ?= 8
+# recorded runs (engine-23 at 12, cluster-23 at 14).
+ENGINE_THREADS ?= 12
 CLUSTER_THREADS ?= 14
 level_threads = $($(call upper,$(1))_THREADS)
 

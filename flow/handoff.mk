@@ -2,12 +2,10 @@
 
 HANDOFF := $(BUILD)/handoff
 
-# Name the runs that made the layouts, for the manifest
-ifneq ($(filter handoff signoff,$(MAKECMDGOALS)),)
-ifeq ($(and $(ENGINE_RUN),$(CLUSTER_RUN)),)
-$(error name the runs of both layouts, for example make handoff ENGINE_RUN=engine-13 CLUSTER_RUN=cluster-06)
-endif
-endif
+# Run names for the manifest
+# A build that names no run, such as a plain make signoff, is listed as local.
+ENGINE_RUN ?= local
+CLUSTER_RUN ?= local
 
 level_views = $(BUILD)/$(1)/final/bsd_$(1).gds $(BUILD)/$(1)/views/bsd_$(1).lef $(BUILD)/$(1)/views/bsd_$(1).v \
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/bsd_$(1)_$(corner).lib) \
