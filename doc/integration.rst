@@ -15,11 +15,11 @@ weak is listed at the end, and you should read it before you plan around a figur
 Views
 =====
 
-Each level is handed over with the views below. ``make handoff ENGINE_RUN=engine-16 CLUSTER_RUN=cluster-16``
-builds both levels to GDS from a clean checkout and collects the views in ``build/handoff/bsd_cluster``,
-``build/handoff/bsd_engine`` and ``build/handoff/thermal_sensor``, with the flat timing reports in
-``build/handoff/flat_timing``. You must name the runs that made the two layouts, because the manifest records
-them. The Liberty views are written one corner to a session, from the routed layout with extracted parasitics and
+Each level is handed over with the views below. ``make handoff`` builds both levels to GDS from a clean checkout
+and collects the views in ``build/handoff/bsd_cluster``, ``build/handoff/bsd_engine`` and
+``build/handoff/thermal_sensor``, with the flat timing reports in ``build/handoff/flat_timing``. The manifest
+lists each view with its commit and the run that made it. You can name the runs (``make handoff
+ENGINE_RUN=engine-23 CLUSTER_RUN=cluster-23``), and a build that names none is listed as ``local``. The Liberty views are written one corner to a session, from the routed layout with extracted parasitics and
 from constraints without port drivers or port loads, because ``write_timing_model`` would otherwise fold the
 driver into every arc, the 10 fF input load into every input pin's capacitance and the 10 fF output load into
 every clock-to-output arc. A view holds one clock-to-output arc for both checks, so the fast view's arcs give the

@@ -93,7 +93,7 @@ pytest, and `xvfb-run` for `make picture`.
 |---|---|
 | `make -j3 test` | Everything CI runs |
 | `make layout-engine`, `make layout-cluster` | Synthesis and the flow to GDS |
-| `make -j2 signoff ENGINE_THREADS=12 ENGINE_RUN=... CLUSTER_RUN=...` | The hand-off (40 files in `build/handoff`), `signoff run` at both levels and the project's checks (4 h 41 min to 6 h 10 min on 15 cores) |
+| `make -j2 signoff` | The hand-off (40 files in `build/handoff`), `signoff run` at both levels and the project's checks (4 h 41 min to 6 h 10 min on 15 cores). `ENGINE_RUN` and `CLUSTER_RUN` name the runs in the hand-off's manifest |
 | `make picture` | Both layout pictures from `build/` |
 
 CI (`.ci/run`) installs its packages and calls `make -j3 test`. From a clean clone it passes in 14 to 19 minutes
