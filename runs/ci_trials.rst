@@ -148,6 +148,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 833 s (14 min)
      - nothing
      - *CI trials*
+   * - ``55539b5``
+     - pass, on a new machine with an empty build folder
+     - 1,414 s (24 min)
+     - the engine's synthesis, placement, clock tree and global route at 12 threads, in ``make -j2 signoff``
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
