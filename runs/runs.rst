@@ -579,3 +579,28 @@ sign-off run, which extracts its own parasitics.
      - 126049
      - 86%
      - rtl_repairs.rst
+   * - engine-24
+     - ``55539b5``, the RTL of ``676c548``
+     - plain ``make -j2 signoff`` from a clean clone at 12 threads; the same hold, slew and ECO counts as
+       engine-23 at every compared stage; sign-off run SIGNOFF PASS with the record compared (28 checks)
+     - +31.4 (sign-off)
+     - 0.0 (sign-off)
+     - +14.0 (sign-off)
+     - 0
+     - 0
+     - 13285
+     - 47%
+     - signoff_rebuild.rst
+   * - cluster-24
+     - ``55539b5``, the RTL of ``676c548``
+     - the same run on engine-24's views at 14 threads, to the finished layout; the same counts as cluster-23 at
+       every compared stage, and the ``slew`` stage mended the same pin (336.38 ps); views, hand-off and
+       sign-off not reached before the session ended
+     -
+     -
+     -
+     - 0
+     - 0
+     - 126049
+     - 86%
+     - signoff_rebuild.rst

@@ -73,8 +73,9 @@ Open:
 * The flow's own extractions leave the vias without resistance, since the technology LEF gives the cut layers
   none. Only the cluster's `slew` stage sets them, so the other stages read slew and slack on lighter wires than
   sign-off does.
-* The head has not been rebuilt from a clean clone in one `make signoff`: engine-23 went on from its own
-  global route, and cluster-23's `slew` stage was added after its first sign-off run.
+* The plain `make -j2 signoff` from a clean clone of `55539b5` (run record *Sign-off rebuild from a clean clone*)
+  repeated engine-23 and signed it off with the record compared, and repeated cluster-23 to its finished layout.
+  The cluster's sign-off, flat timing and the project's checks were not reached in that run.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
 * Engine views carry no derates, so the cluster scales their hold checks by 1.10.
