@@ -90,10 +90,11 @@ on cluster-23 and mended it::
 What was not run
 ----------------
 
-The run was still writing the cluster's views at 14:19 UTC, and it ended with the session before the hand-off,
-the cluster's sign-off run, flat timing, the clock-skew and scan shift checks and the layout check. So the plain
-command has signed off the engine, and the cluster only up to its finished layout. Its stages are kept by
-content, so ``make -j2 signoff`` in the same build folder goes on from the cluster's views.
+The run was stopped at 14:22 UTC while it wrote the cluster's views, so that the session could end between runs.
+It did not reach the hand-off, the cluster's sign-off run, flat timing, the clock-skew and scan shift checks or
+the layout check. So the plain command has signed off the engine, and the cluster only up to its finished
+layout. The half-written views were deleted. Every stage is kept by content, so ``make -j2 signoff`` in the same
+build folder goes on from the cluster's views.
 
 The cluster's clock-skew row in ``signoff/pending`` (3,116 hold buffers against 3,028 on cluster-23) is expected
 to fail the checks part again, which makes the command's exit status 1. This was not measured here.
