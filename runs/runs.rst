@@ -593,12 +593,13 @@ sign-off run, which extracts its own parasitics.
      - signoff_rebuild.rst
    * - cluster-24
      - ``55539b5``, the RTL of ``676c548``
-     - the same run on engine-24's views at 14 threads, to the finished layout; the same counts as cluster-23 at
-       every compared stage, and the ``slew`` stage mended the same pin (336.38 ps); views, hand-off and
-       sign-off not reached before the session ended
-     -
-     -
-     -
+     - the same run on engine-24's views at 14 threads, to GDS, the hand-off and sign-off; the same counts as
+       cluster-23 at every compared stage, and the ``slew`` stage mended the same pin (336.38 ps); SIGNOFF PASS
+       with the record compared (29 checks); FLAT TIMING PASS at SS and FF, scan shift and layout check pass;
+       3,116 hold buffers, over the clock-skew row's 3,028
+     - +25.5 (sign-off)
+     - 0.0 (sign-off)
+     - +4.8 (sign-off)
      - 0
      - 0
      - 126049

@@ -6,8 +6,11 @@ folder on a new machine::
 
    make -j2 signoff
 
-It started at 07:29 UTC on 2026-12-28. The layouts are named engine-24 and cluster-24 in the runs table, and the
-hand-off's manifest lists them as ``local`` because the command names no run.
+It ran in two parts on 2026-12-28. The first, from 07:29 UTC, was stopped at 14:22 while it wrote the cluster's
+views. The same command in the same build folder went on at 15:04 and ended at 16:25 (81 min), since every stage is
+kept by the content of its inputs. The whole run took about 8 h 14 min on 15 cores. The layouts are named
+engine-24 and cluster-24 in the runs table, and the hand-off's manifest lists them as ``local`` because the command
+names no run.
 
 Cause and fix
 -------------
@@ -74,6 +77,18 @@ the record and passed::
      - 14:18
    * - cluster finish
      - 14:19
+   * - run stopped, then restarted in the same build folder
+     - 14:22, 15:04
+   * - cluster views at SS, TT and FF, and the constraints by mode
+     - 15:15
+   * - flat timing reports at SS and FF, hand-off (40 views and the manifest)
+     - 15:26
+   * - engine sign-off run again (8 cores)
+     - 15:28
+   * - clock-skew and scan shift checks
+     - 16:17
+   * - cluster sign-off run (8 cores), layout check
+     - 16:25
 
 Cluster
 -------
@@ -87,14 +102,59 @@ on cluster-23 and mended it::
    flow: 1 pins over their slew limit, worst hold 9.77 ps
    flow: 0 pins over their slew limit, worst hold 9.77 ps
 
+Cluster sign-off and checks
+---------------------------
+
+The cluster's views, flat timing and hand-off were written from cluster-24's finished layout, and its sign-off run
+compared the record and passed with the same figures as cluster-23::
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_symbols_per_cycle=3.381 synth_cells=53055 die_area_um2=1.4817e+05 core_area_um2=1.4727e+05 cell_area_um2=9569 wire_length_um=4.5427e+05 power_mw=188.29 period_ns=1.111 setup_slack_ns=0.025526 hold_slack_ns=0.004825 timed_endpoints=82328 exceptions=13 excepted_endpoints=830 max_delays_ns=11.111
+   SIGNOFF PASS bsd_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The project's checks passed except the hold buffer count of the clock-skew target::
+
+   flat_timing: setup at slow: WNS 22.9 ps, TNS 0.0 ps
+   flat_timing: hold at fast: WNS 5.3 ps, TNS 0.0 ps
+   FLAT TIMING PASS
+   CLOCK SKEW PASS
+   cell_counts: MISS  cluster hold buffers 3116, at most 3028 (half of release 1.2's 6057)
+   CELL COUNTS FAIL
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   check_layout: pass  static drop of both levels 1.555% (engine 0.349% and cluster 1.206%, at most 2%)
+   check_layout: PASS
+
+.. list-table:: Results of the plain command
+   :header-rows: 1
+
+   * - Part
+     - Status
+     - Result
+   * - ``signoff run`` of ``bsd_engine``
+     - 0
+     - SIGNOFF PASS, 28 checks, record compared
+   * - ``signoff run`` of ``bsd_cluster``
+     - 0
+     - SIGNOFF PASS, 29 checks, record compared
+   * - flat timing, clock skew, scan shift
+     - 1
+     - 3,116 cluster hold buffers against at most 3,028, the miss listed under ``clock-skew`` in
+       ``signoff/pending``. Every other check passed.
+   * - layout check
+     - 0
+     - PASS
+
+So ``make`` reported the failed part and exited with status 2::
+
+   signoff: engine exit status 0
+   signoff: cluster exit status 0
+   signoff: checks exit status 1
+   signoff: layout exit status 0
+   make: *** [Makefile:128: signoff] Error 1
+
 What was not run
 ----------------
 
-The run was stopped at 14:22 UTC while it wrote the cluster's views, so that the session could end between runs.
-It did not reach the hand-off, the cluster's sign-off run, flat timing, the clock-skew and scan shift checks or
-the layout check. So the plain command has signed off the engine, and the cluster only up to its finished
-layout. The half-written views were deleted. Every stage is kept by content, so ``make -j2 signoff`` in the same
-build folder goes on from the cluster's views.
-
-The cluster's clock-skew row in ``signoff/pending`` (3,116 hold buffers against 3,028 on cluster-23) is expected
-to fail the checks part again, which makes the command's exit status 1. This was not measured here.
+The run's first part was not repeated without a stop, so the total time is the sum of the two parts. The
+engine's sign-off ran twice, once in each part, with the same result.

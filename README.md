@@ -39,10 +39,12 @@ engine-23 and cluster-23. Sign-off uses extracted parasitics, 5% derates, 30 ps 
 
 ## What is closed and what is open
 
-Both levels of the RTL of `676c548` are signed off (engine-23 and cluster-23): `signoff run` gives SIGNOFF PASS
-at both, flat timing passes at SS and FF, the scan shift simulation passes through all 24 chains, and the layout
-check passes. Release 1.2 (commit `bd2aaf1`, *Release notes*) is the last release. The bench of `57f4a5e`
-catches 30 of 30 mutants at the cluster.
+Both levels of the RTL of `676c548` are signed off (engine-23 and cluster-23, repeated by the plain
+`make -j2 signoff` of `55539b5` as engine-24 and cluster-24): `signoff run` gives SIGNOFF PASS at both, flat
+timing passes at SS and FF, the scan shift simulation passes through all 24 chains, and the layout check passes.
+The cluster's hold buffer count misses its bound, so the project's checks do not all pass (see Open). Release
+1.2 (commit `bd2aaf1`, *Release notes*) is the last release. The bench of `57f4a5e` catches 30 of 30 mutants at
+the cluster.
 
 The RTL mends three faults that release 1.2 carries. Each has a test that fails on the RTL before it and passes
 after it (*RTL repairs*):
@@ -74,8 +76,9 @@ Open:
   none. Only the cluster's `slew` stage sets them, so the other stages read slew and slack on lighter wires than
   sign-off does.
 * The plain `make -j2 signoff` from a clean clone of `55539b5` (run record *Sign-off rebuild from a clean clone*)
-  repeated engine-23 and signed it off with the record compared, and repeated cluster-23 to its finished layout.
-  The cluster's sign-off, flat timing and the project's checks were not reached in that run.
+  repeated engine-23 and cluster-23 with the same figures and gave SIGNOFF PASS at both levels. Flat timing, scan
+  shift and the layout check passed. It exits with status 2 because its checks part fails on the hold buffer
+  count above, which is the only miss.
 * The sensor's clock pin gets 10 ns pulses in the test modes, twice its 50 MHz, and no check reads a minimum
   period.
 * Engine views carry no derates, so the cluster scales their hold checks by 1.10.
@@ -94,7 +97,7 @@ pytest, and `xvfb-run` for `make picture`.
 |---|---|
 | `make -j3 test` | Everything CI runs |
 | `make layout-engine`, `make layout-cluster` | Synthesis and the flow to GDS |
-| `make -j2 signoff` | The hand-off (40 files in `build/handoff`), `signoff run` at both levels and the project's checks (4 h 41 min to 6 h 10 min on 15 cores). `ENGINE_RUN` and `CLUSTER_RUN` name the runs in the hand-off's manifest |
+| `make -j2 signoff` | The hand-off (40 files in `build/handoff`), `signoff run` at both levels and the project's checks (8 h 14 min on 15 cores from an empty build folder, run record *Sign-off rebuild from a clean clone*). It exits with status 2 while any part fails. `ENGINE_RUN` and `CLUSTER_RUN` name the runs in the hand-off's manifest |
 | `make picture` | Both layout pictures from `build/` |
 
 CI (`.ci/run`) installs its packages and calls `make -j3 test`. From a clean clone it passes in 14 to 19 minutes
