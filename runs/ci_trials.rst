@@ -153,6 +153,11 @@ with an empty HOME, and the records that name the machine give 15 cores.
      - 1,414 s (24 min)
      - the engine's synthesis, placement, clock tree and global route at 12 threads, in ``make -j2 signoff``
      - *CI trials*
+   * - ``a82e97a``
+     - pass
+     - 1,004 s (17 min)
+     - nothing
+     - *CI trials*
 
 The run of ``65d89d8`` failed in the cluster's synthesis, where two Yosys runs shared one results folder and one
 read the other's half-written ``mem.json``. Commit ``42024a8`` runs Yosys once a level, and every trial since has
