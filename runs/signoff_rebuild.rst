@@ -153,6 +153,9 @@ So ``make`` reported the failed part and exited with status 2::
    signoff: layout exit status 0
    make: *** [Makefile:128: signoff] Error 1
 
+``make picture`` on this build folder drew both layout pictures byte for byte equal to the committed ones from
+engine-23 and cluster-23.
+
 What was not run
 ----------------
 
